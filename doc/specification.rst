@@ -471,6 +471,18 @@ The two clocks are asynchronous. Every crossing goes through a two-flop
 synchronizer wrapper (``tsc_sync``) or is data held stable under a synchronized
 handshake.
 
+Clock tree
+----------
+
+The top tree starts at ``clk`` on the south edge centre. It balances the top's
+registers, the SRAM clock pins and the tile clock pins, allowing for the tile's
+own insertion delay from its timing view. Port budgets count from the mean
+clock arrival at the port registers (``in_reg``, ``out_reg``, the pass-through
+entry and exit registers), which must lie within 30 ps of each other. Those
+registers hang on their own balanced branch, so that the tile tree's insertion
+delay does not move them; the integration notes give the insertion delay at the
+ports.
+
 Clock gating
 ------------
 

@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had no
+part in it and worked only from the requirements and the plan. A second round
+on the plan followed. Each finding below has the failing case in short, its
+severity, the fix and the test or run that covers it. Test names are runs of the
+top-level testbench (``tb/tsc_top_tb.sv``, ``+test=NAME``) unless stated.
+
+First round
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The tile has no reset, so after reset its active coefficients hold stale
+       or unknown values while ``ddc_valid`` is 1, and in a four-state run X
+       spreads into outputs, snapshots and skews.
+     - serious
+     - In core reset the top drives ``coef_data = 0`` with every
+       ``coef_load`` and ``coef_commit`` high; the tile stays free of reset.
+     - gate-level runs from random starts; four-state simulation after reset;
+       first valid outputs equal the model's with zero skews (``reset_core``,
+       ``golden``)
+   * - A core reset of 30 cycles with ``adc_valid = 1`` lets ``in_reg`` keep
+       loading, so the first valid window after reset and the snapshot hold
+       samples the model never saw.
+     - serious
+     - ``in_reg`` loads zeros in reset; a bank with any invalid vector is not
+       used.
+     - ``reset_core`` (random data offered throughout, compared from the
+       first cycle after reset)
+   * - A 20-cycle core reset ends before the APB side sees it; the access ends
+       with ``pslverr = 1`` but the core, out of reset, still sees the request
+       and performs it.
+     - serious
+     - ``rst_n`` at least 64 core cycles and 4 ``pclk`` periods; after reset the
+       core acts only on a new rising request.
+     - ``apb_cut`` (minimum-length core reset in each ``pclk`` cycle of a
+       transfer)
+   * - The die height minus two tile rows and the spine left about 1 um for the
+       north and south bands.
+     - serious
+     - Heights are budgeted first and the tile shape follows; SRAM columns
+       flush with the die edge; explicit taps in short rows.
+     - floorplan script states the derived heights; placement passes the tap
+       rule (sign-off ``placement``)
+   * - At a stream start, samples 0 to 4 of the first vector use zero-filled
+       neighbours, about 60 LSB of error, while ``ddc_valid = 1``.
+     - moderate
+     - ``ddc_valid`` for vector ``n`` is the AND of the valid bits of vectors
+       ``n-1``, ``n`` and ``n+1``.
+     - ``stream`` (start, one-cycle gap, long gap)
+   * - The commit landed inside a bank, so each bank mixed two coefficient sets
+       and the loop's stability bound depended on the coefficient unit's cycle
+       count.
+     - moderate
+     - The commit takes effect at ``out_reg`` exactly at a bank boundary; one
+       update every 256 cycles with a fixed delay of two updates, stated edge
+       by edge in the specification.
+     - ``workload`` figure ``skew_update_cycles``; outputs bit-exact across
+       commits in every run with the loop on; ``gates``
+   * - Negative full-scale input for a whole snapshot gives products of +32768
+       and a sum of 2^23, which wraps a 24-bit accumulator.
+     - moderate
+     - 25-bit accumulators.
+     - ``clipped``
+   * - With capture idle or the loop disabled, registers behind a closed clock
+       gate see no edge in reset and keep random values, so the first bank swap
+       lands at a random vector.
+     - moderate
+     - The gate wrapper is enabled while the synchronized reset is asserted.
+     - ``gates``; gate-level runs from random starts; four-state simulation
+   * - At ``LANES = 8`` a two-register window cannot supply ``x(m-5)`` to
+       ``x(m-1)`` for tile 0.
+     - moderate
+     - Each tile gets an 11-sample window from ``dist_a``, ``dist_b`` and
+       ``dist_c``, so the tile does not depend on ``LANES``.
+     - ``tests/lanes8`` (top at ``LANES = 8`` against the model)
+   * - A tile outline sized at 62% of the pre-scan synthesized area ends at 71
+       to 81% after scan and repair.
+     - moderate
+     - The outline is derived at RTL freeze from a scan-inserted, placed and
+       repaired run.
+     - the trial run's record in ``runs/``
+   * - An IR-drop split of 1% tile and 2% top fails over the snapshot SRAM
+       columns (estimate, 24 mW in two columns).
+     - moderate
+     - 0.5% in the tile and 2.5% at the top; bumps on a pitch of 40 um or less,
+       modelled as pad-sized feed points.
+     - sign-off ``ir`` at both levels
+   * - The sign-off command's utilization counts the 16 tiles as macros (about
+       91% at the top), so a goal on it cannot express the requirement.
+     - moderate
+     - The project's own script measures the plan's formula; the command's
+       figure is recorded only.
+     - utilization script on the final database, seen to fail on a bad input
+   * - Channels of 1 to 2 um between tiles cannot hold rows with taps, which made
+       the real density 73%.
+     - moderate
+     - Channels are blocked and left out of the denominator.
+     - utilization script
+
+Second round
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Pair 15 of the correlator needs sample 0 of the next vector, which for
+       the bank's last vector lies in the other bank, so it got 255 products
+       against 256 for the others. The loop then settles where all results are
+       equal and moves the boundary pair by about 0.045 periods.
+     - moderate
+     - Every pair accumulates over the same 255 positions; pairs 0 to 14 leave
+       out the bank's last vector.
+     - ``workload`` and ``golden`` (skews bit-exact with the model); model
+       self-test: correct skews stay in place with a low-frequency tone
+   * - With both neighbours of a peak skewed by the same amount, ``D1`` moves by
+       an amount proportional to the neighbours' skew sum and the second
+       derivative, so the correction is not second order and can add about 13
+       LSB of error. Bit-exact tests cannot show it.
+     - moderate
+     - ``c2`` includes ``2 s_K (s_{K+1} + s_{K-1})`` beside ``-s_K^2``, from
+       products the coefficient unit already forms; no multiplier is added.
+     - model accuracy run with unequal neighbour skews
+       (``model/tsc_model.py --accuracy``)
+   * - A core reset during an APB read, with the acknowledge already on its way,
+       lets the access complete with ``pslverr = 0`` and cleared or mixed read
+       data.
+     - moderate
+     - The core's read-data register is not reset and loads only for an
+       accepted request; an access acknowledged before the reset may complete
+       without error with data from before the reset.
+     - ``apb_cut``
+   * - Port registers balanced with the flops inside the tiles carry the top
+       tree plus the tile tree, which leaves little of the 330 and 370 ps
+       output budgets, and inputs with a minimum delay of 0 need hold padding.
+     - moderate
+     - Port budgets count from the mean clock arrival at the port registers,
+       which must lie within 30 ps of each other. The port registers get their
+       own balanced branch of the top tree; the insertion delay and any hold
+       padding are reported in the integration notes.
+     - not built yet: top clock tree, sign-off ``clocks`` and ``slack``
