@@ -132,8 +132,10 @@ signed power-of-two digits:
      - -47
      - ``-2^5 - 2^4 + 2^0``
 
-The coefficients are a minimax fit of the midpoint response over 0 to 0.6 of the
-Nyquist band, searched over three-digit values (``model/filter_design.py``).
+The coefficients are a local minimax fit of the midpoint response over 0 to
+0.6 of the Nyquist band, searched over the six three-digit values nearest to a
+least-squares start (``model/filter_design.py``). A wider search finds slightly
+better sets (0.43% against 0.55% passband error); we keep these.
 The passband error of the midpoint is 0.55%. ``U`` is an integer with scale
 ``2^-12``, 25 bits signed. ``X(i) = x(m+i) 2^12`` aligns a sample to the same
 scale.
@@ -379,6 +381,22 @@ is overridden. When bank ``p`` is not usable nothing changes.
 
 An APB write to ``SKEW[K]`` (override) performed at the same edge as an update
 wins for that channel; the other channels take the update.
+
+Limits of the estimate
+----------------------
+
+The sign-data correlator assumes that every pair of adjacent channels sees the
+same signal statistics over a bank of 255 positions (4080 samples). A tone whose
+number of cycles per 4080 samples shares a factor with 255, or lies close to
+such a frequency, reaches each channel at only a few phases. The results
+``R_K`` then differ between channels by far more than a skew can cause, and the
+loop settles on false skews. In the model a 1.1 GHz tone at zero skew gave
+``R_K`` spread by 60,000 to 90,000 while one LSB of skew moves ``R_K`` by about
+8, and the skews drifted to about 4000 LSB within 40 periods. Wideband inputs
+and tones with a cycle count per 4080 samples prime to 255 settle near the true
+skews (within about 70 LSB for a 5.4 GHz tone in the model's self-test, where
+the remaining offset comes from the subfilters' passband error). Software must
+enable the loop only with such inputs, or hold the skews by override.
 
 Update schedule and loop stability
 ----------------------------------
