@@ -253,6 +253,8 @@ Outcomes where requests meet
      - ignored; the running capture continues
    * - ``CAP_DATA`` read while a capture runs
      - ``pslverr = 1``, ``prdata = 0``, ``CAP_ADDR`` unchanged
+   * - ``CAP_DATA`` read before the first capture after power-up
+     - completes without error; the data is whatever the SRAMs hold
    * - ``CAP_ADDR`` write while a capture runs
      - performed; the capture does not use ``CAP_ADDR``
    * - ``CTRL.LOOP_EN`` cleared during a period
