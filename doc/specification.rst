@@ -221,15 +221,23 @@ register name, so that per-stage timing reports can group them.
    * - ``e+3``, ``e+4``
      - ``sub1``, ``sub2``
      - ``D1``, ``D2``, ``E``, ``x(m)``
-   * - ``e+5`` to ``e+7``
-     - ``mul1`` to ``mul3``
-     - the three products, in carry-save form until the sum
-   * - ``e+8`` to ``e+11``
-     - ``sum1`` to ``sum4``
-     - four-operand sum, rounding and saturation
+   * - ``e+5``
+     - ``mul1``
+     - Booth partial products of the three products and ``x(m)``, after two
+       levels of 3:2 compression
+   * - ``e+6``
+     - ``mul2``
+     - ``S`` in carry-save form (one shared tree of 46 rows)
+   * - ``e+7`` to ``e+10``
+     - ``mul3``, ``sum1`` to ``sum3``
+     - carry-propagate add of ``S`` in pieces of bits 19:0, 30:20, 41:31 and
+       52:42, with guard and sticky bits
+   * - ``e+11``
+     - ``sum4``
+     - ``S[72:53]`` with guard and sticky bits
    * - ``e+12``
      - ``out``
-     - ``out_data`` (16 flops)
+     - ``out_data`` after rounding and saturation (16 flops)
 
 The window sampled from ``win_data`` at edge ``e`` gives ``out_data`` after edge
 ``e + 12``. The internal split of the multiplier and sum stages may change as
