@@ -1,0 +1,226 @@
+#!/usr/bin/env bash
+set -u
+cd "$(dirname "$0")/../.."
+
+work=build/checks/faults
+checks=signoff/checks
+rm -rf "$work"
+mkdir -p "$work"
+python3 tests/checks/make_test_designs.py "$work" || exit 1
+export TILE_LEF=$work/tsc_tile.lef TILE_DEF=$work/tile.def
+settings=tests/checks/test_settings.tcl
+tile=$work/tile.def
+top=$work/top.def
+
+passed=0
+failed=0
+
+# run NAME pass|fail MESSAGE COMMAND...
+# A failure must exit non-zero, end on a FAIL verdict and print MESSAGE.
+run() {
+  local name=$1 expect=$2 message=$3
+  shift 3
+  local log=$work/$name.log
+  "$@" > "$log" 2>&1
+  local status=$?
+  local verdict
+  verdict=$(grep -E '^CHECK [a-z_]+ (PASS|FAIL) ' "$log" | tail -n 1)
+  local good=0
+  if [ "$expect" = pass ]; then
+    [ $status -eq 0 ] && [[ $verdict == *" PASS "* ]] && good=1
+  else
+    [ $status -ne 0 ] && [[ $verdict == *" FAIL "* ]] && grep -qF -- "$message" "$log" && good=1
+  fi
+  if [ $good = 1 ]; then
+    passed=$((passed + 1))
+    printf 'ok     %-26s %s\n' "$name" "$verdict"
+  else
+    failed=$((failed + 1))
+    printf 'WRONG  %-26s expected %s "%s", exit %d: %s\n' "$name" "$expect" "$message" $status "$verdict"
+  fi
+}
+
+# bad NAME BASE < EDITS: a faulty copy of BASE in $work/NAME.def
+bad() {
+  python3 tests/checks/edit_def.py "$2" "$work/$1.def" || exit 1
+}
+
+floorplan="$checks/check_floorplan.tcl"
+
+# GOOD DESIGNS
+run tile_good pass "" $floorplan tsc_tile $tile place $settings
+run tile_routed_good pass "" $floorplan tsc_tile $work/tile_routed.def place $settings
+run top_good pass "" $floorplan tsc_top $top place
+
+# MISSING AND BROKEN INPUTS
+run missing_def fail "missing input" $floorplan tsc_tile $work/nothing.def place $settings
+run missing_tile_lef fail "missing input" env TILE_LEF=$work/nothing.lef $floorplan tsc_top $top place
+head -c 20000 $tile > $work/truncated.def
+run truncated_def fail "stopped without a verdict" $floorplan tsc_tile $work/truncated.def place $settings
+bad no_pins $tile <<< "drop-section PINS"
+run no_pins_section fail "clk is not placed" $floorplan tsc_tile $work/no_pins.def place $settings
+run unknown_stage fail "no bounds for stage floorplanning" $floorplan tsc_tile $tile floorplanning $settings
+run wrong_level fail "does not hold tsc_top" $floorplan tsc_top $tile place
+
+# UTILIZATION
+run utilization_low fail "is not within 55 to 62% at route" $floorplan tsc_tile $tile route
+bad unplaced $tile <<< "unplace 'hb1_a[2]\$_DFF_P_'"
+run unplaced_cell fail "1 instances not placed" $floorplan tsc_tile $work/unplaced.def place $settings
+
+# PINS
+bad tile_pin_north $tile <<< "pin win_data[0] 1000 97181"
+run tile_pin_north fail "win_data[0] is not on the south edge" $floorplan tsc_tile $work/tile_pin_north.def place $settings
+bad tile_pin_m4 $tile <<< "pin-layer win_data[1] M4"
+run tile_pin_m4 fail "win_data[1] is on M4" $floorplan tsc_tile $work/tile_pin_m4.def place $settings
+bad top_pin_south $top <<< "pin ddc_data[0] 150000 35"
+run top_pin_wrong_side fail "ddc_data[0] is not on the north edge" $floorplan tsc_top $work/top_pin_south.def place
+bad top_pin_unlisted $top <<< "rename adc_valid debug_valid"
+run top_pin_no_rule fail "debug_valid has no side rule" $floorplan tsc_top $work/top_pin_unlisted.def place
+
+# ROUTING LAYERS
+bad tile_pin_m6 $tile <<< "pin-layer win_data[2] M6"
+run tile_pin_m6 fail "pin win_data[2] on M6" $floorplan tsc_tile $work/tile_pin_m6.def place $settings
+sed 's/ROUTED M3/ROUTED M6/' $work/tile_routed.def > $work/tile_wire_m6.def
+run tile_wire_m6 fail "net clk on M6" $floorplan tsc_tile $work/tile_wire_m6.def place $settings
+sed 's/ROUTED M3 \(.*\))/ROUTED M3 \1) VIA34/' $work/tile_routed.def > $work/tile_via34.def
+run tile_via_m4_good pass "" $floorplan tsc_tile $work/tile_via34.def place $settings
+sed 's/ROUTED M3 \(.*\))/ROUTED M5 \1) VIA56/' $work/tile_routed.def > $work/tile_via56.def
+run tile_via_m6 fail "net clk on M6" $floorplan tsc_tile $work/tile_via56.def place $settings
+bad top_pin_m8 $top <<< "pin-layer scan_out[0] M8"
+run top_pin_m8 fail "pin scan_out[0] on M8" $floorplan tsc_top $work/top_pin_m8.def place
+
+# MACROS
+bad tile_flipped $top <<< "orient g_lane[0].u_tile MX"
+run tile_flipped fail "g_lane[0].u_tile in the north row is MX" $floorplan tsc_top $work/tile_flipped.def place
+bad capture_r0 $top <<< "orient u_capture.g_capture_ram[1].u_sram.u_ram R0"
+run capture_sram_r0 fail "u_capture.g_capture_ram[1].u_sram.u_ram is R0, expected MY" $floorplan tsc_top $work/capture_r0.def place
+bad bank1_inward $top <<< "place u_loop.u_snapshot.g_bank1[2].u_snapshot_ram.u_ram 390000 79200"
+run bank1_off_edge fail "g_bank1[2].u_snapshot_ram.u_ram is not at the east edge" $floorplan tsc_top $work/bank1_inward.def place
+bad bank0_r0 $top <<< "orient u_loop.u_snapshot.g_bank0[3].u_snapshot_ram.u_ram R0"
+run bank0_r0 fail "g_bank0[3].u_snapshot_ram.u_ram is R0, expected MY" $floorplan tsc_top $work/bank0_r0.def place
+bad die_aspect $top <<< "die 410400 205740"
+run die_not_2_to_1 fail "not 2:1" $floorplan tsc_top $work/die_aspect.def place
+
+# KEEP-OUTS
+bad stray_cell $top <<< "add-cell stray_inv INVx1_ASAP7_75t_L 65000 50000"
+run stray_cell_in_channel fail "cell stray_inv stands in channel" $floorplan tsc_top $work/stray_cell.def place
+bad no_blockage $top <<< "drop-blockage 4"
+run channel_unblocked fail "is not covered by a placement blockage" $floorplan tsc_top $work/no_blockage.def place
+bad wide_channel $top <<EOF
+place g_lane[14].u_tile 331704 105570
+place g_lane[15].u_tile 331704 2430
+EOF
+run channel_too_wide fail "is 10.728 um wide" $floorplan tsc_top $work/wide_channel.def place
+
+# SCAN
+bad plain_flop $tile <<'EOF'
+master hb1_a[0]$_DFF_P_ DFFHQNx1_ASAP7_75t_L
+term hb1_a[0]$_DFF_P_ SI -
+term hb1_a[0]$_DFF_P_ SE -
+EOF
+run plain_flop fail 'hb1_a[0]$_DFF_P_ is a DFFHQNx1_ASAP7_75t_L' $floorplan tsc_tile $work/plain_flop.def place $settings
+{
+  for lane in 0 1 2 3; do
+    for register in win_q hb1_a sub1_d mul1_p sum1_s out_q; do echo "term '$register[$lane]\$_DFF_P_' SI -"; done
+    echo "term 'coef_shadow[$lane]\$_DFFE_PP_' SI -"
+    echo "term 'coef_active[$lane]\$_DFFE_PP_' SI -"
+    echo "term 'coef_active[$lane]\$_DFFE_PP_' QN coef_active_${lane}_qn"
+    echo "add-cell scan_tie_$lane TIELOx1_ASAP7_75t_L $((20000 + lane * 1000)) 1080"
+    echo "term scan_tie_$lane L scan_out[$lane]"
+  done
+} | bad tile_unstitched $tile
+run tile_not_stitched fail "chains not stitched" $floorplan tsc_tile $work/tile_unstitched.def place $settings
+run tile_prestitch_good pass "" $floorplan tsc_tile $work/tile_unstitched.def prestitch $settings
+bad unbalanced $tile <<'EOF'
+term coef_active[2]$_DFFE_PP_ QN moved_chain_net
+term coef_active[3]$_DFFE_PP_ SI moved_chain_net
+term coef_active[3]$_DFFE_PP_ QN scan_out[2]
+term coef_shadow[3]$_DFFE_PP_ QN scan_out[3]
+EOF
+run chains_unbalanced fail "chains on clk differ by 28.6%" $floorplan tsc_tile $work/unbalanced.def place $settings
+bad tile_sync_end $tile <<< "rename coef_active[1]\$_DFFE_PP_ u_tx.u_sync.sync_stage1\$_DFF_P_"
+run chain_ends_on_sync fail "chain 1 ends on synchronizer stage u_tx.u_sync.sync_stage1" $floorplan tsc_tile $work/tile_sync_end.def place $settings
+bad top_reset_sync_end $top <<< "rename u_apb.prdata[0]\$_DFFE_PP_ u_prst_sync.sync1\$_DFF_P_"
+run top_ends_on_reset_sync fail "chain 8 ends on synchronizer stage u_prst_sync.sync1" $floorplan tsc_top $work/top_reset_sync_end.def place
+bad mixed_clocks $top <<< "term u_apb.scratch[0]\$_DFFE_PP_ CLK clk"
+run chain_mixes_clocks fail "chain 8 mixes clocks" $floorplan tsc_top $work/mixed_clocks.def place
+bad chain_open $top <<< "term dist_a[0]\$_DFF_P_ SI -"
+run chain_open fail "chain 0 open" $floorplan tsc_top $work/chain_open.def place
+{
+  for chain in 0 1 2 3 4 5 6 7 8; do
+    echo "add-cell scan_tie_$chain TIELOx1_ASAP7_75t_L $((40000 + chain * 1000)) 100170"
+  done
+  for register in 'in_reg_data[0]$_SDFF_PP0_' 'dist_a[0]$_DFF_P_' 'dist_b[0]$_DFF_P_' 'coef_bus_data[0]$_SDFF_PP0_' \
+      'u_apb.scratch[0]$_DFFE_PP_' 'u_apb.scratch[1]$_DFFE_PP_' 'u_apb.prdata[0]$_DFFE_PP_'; do
+    echo "term '$register' SI -"
+  done
+  for chain in 2 3 4 5 6 7; do
+    echo "term 'pass_mid_data[$chain]\$_DFF_P_' SI -"
+    echo "term 'pass_exit_data[$chain]\$_DFF_P_' SI -"
+    echo "term 'pass_exit_data[$chain]\$_DFF_P_' QN pass_exit_${chain}_qn"
+  done
+  echo "term 'dist_a[0]\$_DFF_P_' QN dist_a_0_qn"
+  echo "term 'coef_bus_data[0]\$_SDFF_PP0_' QN coef_bus_0_qn"
+  echo "term 'u_apb.prdata[0]\$_DFFE_PP_' QN prdata_0_qn"
+  for chain in 0 1 2 3 4 5 6 7 8; do echo "term scan_tie_$chain L scan_out[$chain]"; done
+} | bad top_unstitched $top
+run top_not_stitched fail "chains not stitched" $floorplan tsc_top $work/top_unstitched.def place
+run top_prestitch_good pass "" $floorplan tsc_top $work/top_unstitched.def prestitch
+
+# VT MIX
+run vt_tile_good pass "" $checks/check_vt.tcl tsc_tile $tile
+run vt_top_good pass "" $checks/check_vt.tcl tsc_top $top
+sed '/^COMPONENTS/,/^END COMPONENTS/ s/INVx1_ASAP7_75t_L/INVx1_ASAP7_75t_SL/' $tile > $work/tile_slvt.def
+run vt_too_much_slvt fail "SLVT of 68 cells in tsc_tile, at most 32% allowed" $checks/check_vt.tcl tsc_tile $work/tile_slvt.def
+run vt_missing_def fail "missing input" $checks/check_vt.tcl tsc_tile $work/nothing.def
+
+# FANOUT
+run fanout_tile_good pass "" $checks/check_fanout.tcl tsc_tile $work/tile_routed.def
+run fanout_top_placed_good pass "" $checks/check_fanout.tcl tsc_top $top placed
+run fanout_not_routed fail "is not routed" $checks/check_fanout.tcl tsc_tile $tile
+for load in $(seq 1 13); do echo "add-cell extra_load_$load INVx1_ASAP7_75t_L $((100000 + load * 200)) 100440"; echo "term extra_load_$load A dist_b_0"; done \
+  | bad fanout_25 $top
+run fanout_over_24 fail "1 of 4 registers" $checks/check_fanout.tcl tsc_top $work/fanout_25.def placed
+bad no_coefficients $tile <<EOF
+rename coef_active cf_active
+rename coef_shadow cf_shadow
+EOF
+run fanout_no_register fail "no register of tsc_tile matches" $checks/check_fanout.tcl tsc_tile $work/no_coefficients.def placed
+
+# STAGE SLACK
+sdc=tests/checks/test_tile.sdc
+run slack_good pass "" $checks/check_stage_slack.tcl $tile $sdc
+{
+  net=sub1_d_0_d
+  for stage in $(seq 1 40); do
+    echo "add-cell slow_$stage INVx1_ASAP7_75t_L $((10000 + (stage % 20) * 300)) $((40000 + (stage / 20) * 270))"
+    echo "term slow_$stage A $net"
+    net=slow_net_$stage
+    echo "term slow_$stage Y $net"
+  done
+  echo "term 'mul1_p[0]\$_DFF_P_' D $net"
+} | bad slow_mul $tile
+run slack_spread fail "worst slacks spread over" $checks/check_stage_slack.tcl $work/slow_mul.def $sdc
+bad no_sub_stage $tile <<< "rename sub1_d tmp1_d"
+run slack_missing_stage fail "no timed endpoint in stage sub" $checks/check_stage_slack.tcl $work/no_sub_stage.def $sdc
+run slack_missing_sdc fail "missing input" $checks/check_stage_slack.tcl $tile $work/nothing.sdc
+run slack_missing_spef fail "missing input" $checks/check_stage_slack.tcl $tile $sdc $work/nothing.spef
+
+# LATENCY
+latency=$checks/check_latency.py
+printf 'workload: start\nFIGURE latency_cycles 16\nFIGURE skew_update_cycles 256\n' > $work/latency_good.txt
+run latency_good pass "" $latency $work/latency_good.txt
+printf 'workload: start\nFIGURE skew_update_cycles 256\n' > $work/latency_missing.txt
+run latency_line_missing fail "no line 'FIGURE latency_cycles N'" $latency $work/latency_missing.txt
+printf 'FIGURE latency_cycles 17\n' > $work/latency_17.txt
+run latency_not_specified fail "not the specified 16" $latency $work/latency_17.txt
+printf 'FIGURE latency_cycles 24\n' > $work/latency_24.txt
+run latency_over_bound fail "more than the bound of 20" $latency $work/latency_24.txt
+printf 'FIGURE latency_cycles sixteen\n' > $work/latency_garbled.txt
+run latency_unparsed fail "unparsed line 1" $latency $work/latency_garbled.txt
+printf 'FIGURE latency_cycles 16\nFIGURE latency_cycles 15\n' > $work/latency_two.txt
+run latency_differs fail "latency differs between runs" $latency $work/latency_two.txt
+run latency_missing_log fail "missing input" $latency $work/nothing.log
+
+echo "$passed as expected, $failed wrong"
+[ $failed -eq 0 ]
