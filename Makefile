@@ -1,0 +1,152 @@
+THREADS ?= 4
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+include tools/tools.mk
+
+SHELL = /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# STAGES
+# Each stage reads the result of the one before and writes STAGE.odb. Its script is flow/LEVEL/STAGE.tcl if
+# the level has one, else flow/common/STAGE.tcl. The clock tree, routing and finishing have no script yet.
+# A level may list its own stages as LEVEL_STAGES.
+STAGES = floorplan grid pins scan global stitch resize place cts route finish
+DEF_STAGES = scan global place route finish
+COMMON = flow/common/kit.tcl flow/common/open.tcl
+
+# TILE
+tsc_tile_DIR = flow/tile
+tsc_tile_RTL = $(sort $(wildcard rtl/tile/*.v))
+tsc_tile_SDC = constraints/tsc_tile_func.sdc
+tsc_tile_BLACKBOXES =
+tsc_tile_SYNTH_MACRO_LIBS =
+tsc_tile_MACRO_LEFS =
+tsc_tile_MACRO_LIBS =
+tsc_tile_SCAN_CHAINS = 4
+tsc_tile_LAST = place
+tsc_tile_VIEWS = ss ff tt
+
+# TOP
+# The tile is a black box in synthesis and a hardened macro in layout, through its views.
+tsc_top_DIR = flow/top
+tsc_top_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/tile/tsc_tile.v
+tsc_top_SDC = constraints/tsc_top_func.sdc
+tsc_top_BLACKBOXES = tsc_tile
+tsc_top_SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+tsc_top_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/tsc_tile/views/tsc_tile.lef
+tsc_top_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_$(1).lib
+tsc_top_SCAN_CHAINS = 9
+tsc_top_LAST = place
+tsc_top_VIEWS =
+
+# A level takes part once its floorplan script is there.
+LEVELS ?= $(foreach level,tsc_tile tsc_top,$(if $(wildcard $($(level)_DIR)/floorplan.tcl),$(level)))
+
+.PHONY: all clean
+all: $(LEVELS)
+clean: $(addprefix clean-,$(LEVELS))
+
+# HELPERS
+# A stage runs again when the content of an input changes, not its date. Its signature STAGE.sig, the sha256
+# of its inputs and settings, is rewritten only when it differs, and the stage depends on the signature alone.
+# $(call sign,EXTRA): hash the prerequisites' content and EXTRA into the target.
+define sign
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^) /dev/null; echo '$(strip $(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+# $(call run,LOG,COMMAND): run a tool with its output in LOG, and show the tail if it fails. The top's stages
+# need the tile's views, so two makes can reach one level at once: its stages take turns on a lock.
+define run
+	@mkdir -p $(dir $(1))
+	@echo "$(basename $(notdir $(1))): $(1)"
+	@exec 9> $(dir $(1))../.lock; flock 9; \
+	start=$$(date +%s); \
+	if $(2) > $(1) 2>&1; then \
+	  echo "time $$(( $$(date +%s) - start )) s" >> $(1); \
+	else \
+	  tail -n 40 $(1); exit 1; \
+	fi
+endef
+
+stage_script = $(firstword $(wildcard $($(1)_DIR)/$(2).tcl flow/common/$(2).tcl) missing-script-for-$(2))
+before = $(if $(2),$(if $(filter $(1),$(firstword $(2))),,$(firstword $(2)) $(call before,$(1),$(wordlist 2,$(words $(2)),$(2)))))
+stages = $(or $($(1)_STAGES),$(STAGES))
+stage_input = $(BUILD)/$(1)/$(if $(call before,$(2),$(call stages,$(1))),$(lastword $(call before,$(2),$(call stages,$(1)))).odb,synth.v)
+upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
+
+# $(call layout_env,LEVEL,INPUT,CORNER): the variables that flow/common/open.tcl reads.
+layout_env = DESIGN=$(1) LEVEL_DIR=$($(1)_DIR) INPUT=$(2) CORNER=$(call upper,$(or $(3),ss)) SDC=$($(1)_SDC) \
+  MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(call $(1)_MACRO_LIBS,$(or $(3),ss))" \
+  SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan_out SCAN_CHAINS=$($(1)_SCAN_CHAINS)
+layout_inputs = $(COMMON) $(wildcard $($(1)_DIR)/settings.tcl) $($(1)_SDC) $($(1)_MACRO_LEFS) $(call $(1)_MACRO_LIBS,ss)
+
+# LEVEL RULES
+define level_rules
+$(BUILD)/$(1)/synth.sig: $($(1)_RTL) $($(1)_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl $($(1)_SYNTH_MACRO_LIBS) FORCE
+	$$(call sign,$(SYNTH_VERSION) $(SYNTH_EFFORT) $($(1)_BLACKBOXES))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
+	$$(call run,$(BUILD)/$(1)/logs/synth.log,DESIGN=$(1) RTL_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) \
+	  MACRO_LIBS="$($(1)_SYNTH_MACRO_LIBS)" BLACKBOXES="$($(1)_BLACKBOXES)" THREADS=$(THREADS) \
+	  SYNTH_NETLIST=$$@ SYNTH_REPORT=$(BUILD)/$(1)/reports/synth.rpt SYNTH_STAT=$(BUILD)/$(1)/reports/synth.stat \
+	  $(SYNTH))
+
+$(foreach stage,$(call stages,$(1)),$(eval $(call stage_rules,$(1),$(stage))))
+
+$(BUILD)/$(1)/views/$(1).lef.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/common/abstract.tcl $(call layout_inputs,$(1)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).lef.sig
+	$$(call run,$(BUILD)/$(1)/logs/abstract.log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb) \
+	  OUTPUT=$$@ $(PNR) flow/common/abstract.tcl)
+
+$(foreach corner,$($(1)_VIEWS),$(eval $(call view_rules,$(1),$(corner))))
+
+.PHONY: $(1) $(1)-synth $(1)-views clean-$(1)
+$(1): $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/reports/$($(1)_LAST).rpt $(1)-views
+$(1)-synth: $(BUILD)/$(1)/synth.v
+$(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(corner).lib))
+
+clean-$(1):
+	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def synth.* logs reports views)
+endef
+
+define stage_rules
+$(BUILD)/$(1)/$(2).sig: $(call stage_input,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call layout_inputs,$(1)) FORCE
+	$$(call sign,$(PNR_VERSION) $($(1)_SCAN_CHAINS))
+
+$(BUILD)/$(1)/$(2).odb $(if $(filter $(2),$(DEF_STAGES)),$(BUILD)/$(1)/$(2).def) &: $(BUILD)/$(1)/$(2).sig
+	$$(call run,$(BUILD)/$(1)/logs/$(2).log,$(call layout_env,$(1),$(call stage_input,$(1),$(2))) \
+	  OUTPUT=$(BUILD)/$(1)/$(2).odb OUTPUT_DEF=$(if $(filter $(2),$(DEF_STAGES)),$(BUILD)/$(1)/$(2).def) \
+	  $(PNR) $(call stage_script,$(1),$(2)))
+
+$(BUILD)/$(1)/reports/$(2).sig: $(BUILD)/$(1)/$(2).odb flow/common/report.tcl $(call layout_inputs,$(1)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/reports/$(2).rpt: $(BUILD)/$(1)/reports/$(2).sig
+	$$(call run,$(BUILD)/$(1)/logs/report-$(2).log,$(call layout_env,$(1),$(BUILD)/$(1)/$(2).odb) \
+	  REPORT=$$@ $(PNR) flow/common/report.tcl)
+
+.PHONY: $(1)-$(2) $(1)-report-$(2)
+$(1)-$(2): $(BUILD)/$(1)/$(2).odb
+$(1)-report-$(2): $(BUILD)/$(1)/reports/$(2).rpt
+endef
+
+# One session a corner: with several corners loaded, every view would take the slow clock-to-output.
+define view_rules
+$(BUILD)/$(1)/views/$(1)_$(2).lib.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/common/timing_view.tcl $(call layout_inputs,$(1)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).lib.sig
+	$$(call run,$(BUILD)/$(1)/logs/view-$(2).log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb,$(2)) \
+	  OUTPUT=$$@ $(PNR) flow/common/timing_view.tcl)
+endef
+
+$(foreach level,tsc_tile tsc_top,$(eval $(call level_rules,$(level))))
+
+FORCE:
