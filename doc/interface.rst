@@ -243,8 +243,8 @@ Outcomes where requests meet
      - the APB value wins for channel ``K``; the others update
    * - APB write of ``SKEW[K]`` at any other time
      - held until an update changes it; reaches the tiles with the next commit
-       if performed before the skews are sampled at ``E0 + 256P + 64``, else
-       one period later
+       if performed at or before edge ``E0 + 256P + 64``, where the skews are
+       sampled, else one period later
    * - APB read of ``SKEW[K]`` at the edge of an update
      - returns the value before the update
    * - APB read of ``CORR[K]`` or ``LOOP_STATUS`` at the edge of an update
@@ -261,7 +261,8 @@ Outcomes where requests meet
      - that period's bank and the one being written are not usable; updates
        already computed from usable banks still apply
    * - ``STEP`` written between a bank and its update
-     - the value at the update edge is used
+     - the value after edge ``E0 + 256(p+2) + 12`` is used for the update at
+       ``E0 + 256(p+2) + 32``
    * - core-domain access during core reset
      - ``pslverr = 1``, ``prdata = 0``, no effect
    * - core reset during a core-domain access

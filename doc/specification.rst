@@ -376,7 +376,9 @@ At edge ``E0 + 256(p+2) + 32``, if bank ``p`` is usable, the correlator results
 are stored in ``CORR[K]``, ``LOOP_STATUS.UPDATES`` increments and every skew
 moves:
 
-``q_K = R_K >>> STEP`` (arithmetic shift, rounding towards minus infinity)
+``q_K = R_K >>> STEP`` (arithmetic shift, rounding towards minus infinity, with
+``STEP`` as it stands after edge ``E0 + 256(p+2) + 12``, because the increments
+are formed one channel a cycle before the update edge)
 
 ``s_K <- sat16(s_K + q_K - q_{K-1})`` (``q_{-1} = q_{LANES-1}``)
 
