@@ -33,6 +33,9 @@ set_register_policy keep
 set_keep_registers
 
 # DESIGN
+# With the hierarchy kept, gate names carry their module path, so that placement can fence a unit by name.
+set keep_hierarchy [var SYNTH_KEEP_HIERARCHY 0]
+if {$keep_hierarchy} { set_keep_hierarchy -all -across }
 set options [list -top $design]
 foreach module [var BLACKBOXES] { lappend options -blackbox $module }
 read_rtl {*}$options {*}[var RTL_FILES]
@@ -42,7 +45,11 @@ synthesize -effort [var SYNTH_EFFORT medium]
 
 # RESULTS
 file mkdir [file dirname [var SYNTH_REPORT]] [file dirname [var SYNTH_STAT]]
-write_netlist $netlist
+if {$keep_hierarchy} {
+  write_netlist -flat -paths $netlist
+} else {
+  write_netlist $netlist
+}
 report_results > [var SYNTH_REPORT]
 report_estimate -path_count 4 >> [var SYNTH_REPORT]
 report_cell_usage -flat > [var SYNTH_STAT]
