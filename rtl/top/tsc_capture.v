@@ -14,7 +14,7 @@ module tsc_capture #(
     output                  done,
     output [10:0]           addr,
     output reg              read_valid,
-    output [31:0]           read_data
+    output reg [31:0]       read_data
 );
 
 localparam       RAMS      = (12*LANES + 63) / 64;
@@ -94,11 +94,17 @@ always @(posedge clk) begin
         read_word <= addr_word;
 end
 
+reg ram_valid;
+
 always @(posedge clk) begin
-    if (rst)
+    if (rst) begin
+        ram_valid <= 1'b0;
         read_valid <= 1'b0;
-    else
-        read_valid <= read;
+    end
+    else begin
+        ram_valid <= read;
+        read_valid <= ram_valid;
+    end
 end
 
 // SRAMS
@@ -144,6 +150,11 @@ generate
     end
 endgenerate
 
-assign read_data = word_table[32*read_word +: 32];
+// The selected word is registered beside the SRAMs because their read data cannot cross the die to the
+// register block in the same cycle.
+always @(posedge clk) begin
+    if (ram_valid)
+        read_data <= word_table[32*read_word +: 32];
+end
 
 endmodule
