@@ -11,11 +11,24 @@ SHELL = /bin/bash
 
 # STAGES
 # Each stage reads the result of the one before and writes STAGE.odb. Its script is flow/LEVEL/STAGE.tcl if
-# the level has one, else flow/common/STAGE.tcl. The clock tree, routing and finishing have no script yet.
-# A level may list its own stages as LEVEL_STAGES.
+# the level has one, else flow/common/STAGE.tcl. A level may list its own stages as LEVEL_STAGES, and add eco
+# after finish for a repair on the routed database. The routing stages run on ROUTE_THREADS.
 STAGES = floorplan grid pins scan global stitch resize place cts route finish
-DEF_STAGES = scan global place route finish
+DEF_STAGES = scan global place route finish eco
 COMMON = flow/common/kit.tcl flow/common/open.tcl
+ROUTE_STAGES = route eco
+ROUTE_THREADS ?= 8
+$(foreach stage,$(ROUTE_STAGES),$(BUILD)/%/$(stage).odb $(BUILD)/%/$(stage).def): THREADS = $(ROUTE_THREADS)
+
+# STREAM
+# The routed DEF goes to GDS with the kit's cell layouts and the layer map of its KLayout technology.
+KIT_DIR = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+KIT_GDS = $(foreach vt,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KIT_LYT = $(KIT_DIR)/KLayout/asap7.lyt
+PYTHON_EXE ?= /opt/eda/bin/python3
+STREAM = $(PYTHON_EXE) flow/common/gds.py
+STREAM_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
 
 # TILE
 tsc_tile_DIR = flow/tile
@@ -26,8 +39,10 @@ tsc_tile_SYNTH_MACRO_LIBS =
 tsc_tile_MACRO_LEFS =
 tsc_tile_MACRO_LIBS =
 tsc_tile_SCAN_CHAINS = 4
-tsc_tile_LAST = place
+tsc_tile_LAST = finish
 tsc_tile_VIEWS = ss ff tt
+tsc_tile_STREAM = yes
+tsc_tile_MACRO_GDS =
 
 # TOP
 # The tile is a black box in synthesis and a hardened macro in layout, through its views.
@@ -35,6 +50,7 @@ tsc_top_DIR = flow/top
 tsc_top_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/tile/tsc_tile.v
 tsc_top_SDC = constraints/tsc_top_func.sdc
 tsc_top_BLACKBOXES = tsc_tile
+tsc_top_SYNTH_KEEP_HIERARCHY = 1
 tsc_top_SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 tsc_top_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/tsc_tile/views/tsc_tile.lef
 tsc_top_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_$(1).lib
@@ -82,17 +98,20 @@ upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
 # $(call layout_env,LEVEL,INPUT,CORNER): the variables that flow/common/open.tcl reads.
 layout_env = DESIGN=$(1) LEVEL_DIR=$($(1)_DIR) INPUT=$(2) CORNER=$(call upper,$(or $(3),ss)) SDC=$($(1)_SDC) \
   MACRO_LEFS="$($(1)_MACRO_LEFS)" MACRO_LIBS="$(call $(1)_MACRO_LIBS,$(or $(3),ss))" \
+  MACRO_LIBS_SS="$(call $(1)_MACRO_LIBS,ss)" MACRO_LIBS_FF="$(call $(1)_MACRO_LIBS,ff)" \
   SCAN_ENABLE=scan_en SCAN_IN=scan_in SCAN_OUT=scan_out SCAN_CHAINS=$($(1)_SCAN_CHAINS)
-layout_inputs = $(COMMON) $(wildcard $($(1)_DIR)/settings.tcl) $($(1)_SDC) $($(1)_MACRO_LEFS) $(call $(1)_MACRO_LIBS,ss)
+layout_inputs = $(COMMON) $(wildcard $($(1)_DIR)/settings.tcl) $($(1)_SDC) $($(1)_MACRO_LEFS) \
+  $(sort $(call $(1)_MACRO_LIBS,ss) $(call $(1)_MACRO_LIBS,ff))
 
 # LEVEL RULES
 define level_rules
 $(BUILD)/$(1)/synth.sig: $($(1)_RTL) $($(1)_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl $($(1)_SYNTH_MACRO_LIBS) FORCE
-	$$(call sign,$(SYNTH_VERSION) $(SYNTH_EFFORT) $($(1)_BLACKBOXES))
+	$$(call sign,$(SYNTH_VERSION) $(SYNTH_EFFORT) $($(1)_BLACKBOXES) $($(1)_SYNTH_KEEP_HIERARCHY))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.sig
 	$$(call run,$(BUILD)/$(1)/logs/synth.log,DESIGN=$(1) RTL_FILES="$($(1)_RTL)" SYNTH_SDC=$($(1)_SDC) \
 	  MACRO_LIBS="$($(1)_SYNTH_MACRO_LIBS)" BLACKBOXES="$($(1)_BLACKBOXES)" THREADS=$(THREADS) \
+	  SYNTH_KEEP_HIERARCHY=$($(1)_SYNTH_KEEP_HIERARCHY) \
 	  SYNTH_NETLIST=$$@ SYNTH_REPORT=$(BUILD)/$(1)/reports/synth.rpt SYNTH_STAT=$(BUILD)/$(1)/reports/synth.stat \
 	  $(SYNTH))
 
@@ -107,13 +126,30 @@ $(BUILD)/$(1)/views/$(1).lef: $(BUILD)/$(1)/views/$(1).lef.sig
 
 $(foreach corner,$($(1)_VIEWS),$(eval $(call view_rules,$(1),$(corner))))
 
-.PHONY: $(1) $(1)-synth $(1)-views clean-$(1)
-$(1): $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/reports/$($(1)_LAST).rpt $(1)-views
+$(BUILD)/$(1)/views/$(1).v.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/common/netlist.tcl $(call layout_inputs,$(1)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef &: $(BUILD)/$(1)/views/$(1).v.sig
+	$$(call run,$(BUILD)/$(1)/logs/netlist.log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb) \
+	  OUTPUT=$(BUILD)/$(1)/views/$(1).v OUTPUT_SPEF=$(BUILD)/$(1)/views/$(1).spef $(PNR) flow/common/netlist.tcl)
+
+$(BUILD)/$(1)/$(1).gds.sig: $(BUILD)/$(1)/$($(1)_LAST).def flow/common/gds.py $(KIT_LYT) $(KIT_LEFS) $(KIT_GDS) \
+  $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS) FORCE
+	$$(call sign,$(STREAM_VERSION))
+
+$(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds.sig
+	$$(call run,$(BUILD)/$(1)/logs/gds.log,$(STREAM) --def $(BUILD)/$(1)/$($(1)_LAST).def --tech $(KIT_LYT) \
+	  --lef $(KIT_LEFS) $($(1)_MACRO_LEFS) --gds $(KIT_GDS) $($(1)_MACRO_GDS) --out $$@)
+
+.PHONY: $(1) $(1)-synth $(1)-views $(1)-gds clean-$(1)
+$(1): $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/reports/$($(1)_LAST).rpt $(1)-views $(if $($(1)_STREAM),$(1)-gds)
 $(1)-synth: $(BUILD)/$(1)/synth.v
-$(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(corner).lib))
+$(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+  $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef)
+$(1)-gds: $(BUILD)/$(1)/$(1).gds
 
 clean-$(1):
-	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def synth.* logs reports views)
+	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def *.gds synth.* logs reports views)
 endef
 
 define stage_rules

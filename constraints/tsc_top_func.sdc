@@ -36,11 +36,10 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set apb_scan_inputs [get_ports {scan_in[8]}]
 set apb_scan_outputs [get_ports {scan_out[8]}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $converter_inputs $pass_inputs $apb_inputs \
-  $reset_inputs $core_scan_inputs $apb_scan_inputs [get_ports scan_en]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $clock_inputs $converter_inputs $pass_inputs \
+  $apb_inputs $reset_inputs $core_scan_inputs $apb_scan_inputs [get_ports scan_en]]
 set_load 3 [all_outputs]
-# Long wires over the tile rows cannot take buffers, so the data slew limit is 250 ps rather than the tile's 160.
+# Long wires over the tile rows take no buffers, so data edges may slow to 250 ps.
 set_max_transition 250 [current_design]
 # No register of the sample distribution or the coefficient bus may drive more than 24 loads.
 set_max_fanout 24 [current_design]

@@ -36,50 +36,37 @@ set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set apb_scan_inputs [get_ports {scan_in[8]}]
 set apb_scan_outputs [get_ports {scan_out[8]}]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $clock_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $converter_inputs $pass_inputs $apb_inputs \
-  $reset_inputs $core_scan_inputs $apb_scan_inputs [get_ports scan_en]]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [concat $clock_inputs $converter_inputs $pass_inputs \
+  $apb_inputs $reset_inputs $core_scan_inputs $apb_scan_inputs [get_ports scan_en]]
 set_load 3 [all_outputs]
-# Long wires over the tile rows cannot take buffers, so the data slew limit is 250 ps rather than the tile's 160.
+# Long wires over the tile rows take no buffers, so data edges may slow to 250 ps.
 set_max_transition 250 [current_design]
 # No register of the sample distribution or the coefficient bus may drive more than 24 loads.
 set_max_fanout 24 [current_design]
 
 # PORT BUDGETS
-# Budgets count from the mean clock arrival at the registers.
+# In shift mode every port gets the same budget, three tenths of the 10 ns period, against the mean clock
+# arrival of its own clock.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set apb_outside [at_mean_arrival apb_clk]
+set shift_budget 3000
 
-# CONVERTER INPUT
-set_input_delay {*}$core_outside -max 300 $converter_inputs
-set_input_delay {*}$core_outside -min 0 $converter_inputs
+# CORE_CLK PORTS
+set core_inputs [concat $converter_inputs $pass_inputs $core_scan_inputs]
+set core_outputs [concat $converter_outputs $pass_outputs $core_scan_outputs]
+set_input_delay {*}$core_outside -max $shift_budget $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max $shift_budget $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs
 
-# DOWNCONVERTER OUTPUT
-set_output_delay {*}$core_outside -max 330 $converter_outputs
-set_output_delay {*}$core_outside -min 0 $converter_outputs
-
-# PASS-THROUGH
-set_input_delay {*}$core_outside -max 370 $pass_inputs
-set_input_delay {*}$core_outside -min 0 $pass_inputs
-set_output_delay {*}$core_outside -max 370 $pass_outputs
-set_output_delay {*}$core_outside -min 0 $pass_outputs
-
-# APB
-set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+# APB_CLK PORTS
+set apb_inputs [concat $apb_inputs $apb_scan_inputs]
+set apb_outputs [concat $apb_outputs $apb_scan_outputs]
+set_input_delay {*}$apb_outside -max $shift_budget $apb_inputs
 set_input_delay {*}$apb_outside -min 0 $apb_inputs
-set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -max $shift_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
-
-# SCAN
-set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 3000 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0 $core_scan_outputs
-set_input_delay {*}$apb_outside -max 3000 $apb_scan_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_scan_inputs
-set_output_delay {*}$apb_outside -max 3000 $apb_scan_outputs
-set_output_delay {*}$apb_outside -min 0 $apb_scan_outputs
 
 # RESETS
 # rst_n and presetn are asynchronous at the pins and enter two-flop reset synchronizers. Each path is bounded by

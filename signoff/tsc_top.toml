@@ -14,6 +14,18 @@ sdc = ["constraints/tsc_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/tsc_top_shift.sdc"]
 
+# Drivers, loads and shift-mode budgets, which the specification's limits leave to the implementation
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 3
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
 [[macro]]
 name = "fakeram_256x64"
 

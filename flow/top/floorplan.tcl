@@ -28,8 +28,8 @@ set tile_gap [expr {$tile_step - $tile_width}]
 if {$tile_gap > 2.0} { error "tile channel of $tile_gap um is wider than 2 um" }
 
 # OUTLINE
-# The top's own cells and SRAMs take 20,000 um2 of core at 62%: 4,400 um2 of cells with taps after placement
-# and its repairs, about 250 um2 for the clock tree and hold repair, and 7,725 um2 of SRAMs. The die adds the
+# The top's own cells and SRAMs take 20,000 um2 of core at 62%: about 4,200 um2 of cells with taps after
+# placement and its repairs, 450 um2 for the clock tree and hold repair, and 7,725 um2 of SRAMs. The die adds the
 # tile footprints and their blocked channels, and is exactly twice as wide as tall and a whole number of rows
 # high. From the south edge: band (in_reg), tile row (MX), spine, tile row (R0), band (out_reg). The bands are
 # 12 rows each and the spine takes the rest; the row next to each tile stays empty.
@@ -50,8 +50,9 @@ source $kit_tracks
 # TILES
 # Tile K stands in column K/2: even lanes in the north row (R0), odd lanes in the south row (MX), so that every
 # tile faces the spine with its pins and a column holds one top scan chain.
-set sram_width 16.72
-set sram_height 42.0
+set sram_master [[ord::get_db] findMaster fakeram_256x64]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 set west_channel 7.0
 set tiles_x [snap_up [expr {$sram_width + $west_channel}] 0.432]
 set south_row_y $south_band
@@ -128,8 +129,8 @@ set halo_y 0.27
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width 3.0
 tapcell -distance 25 -tapcell_master $kit_tap -endcap_master $kit_tap -halo_width_x $halo_x -halo_width_y $halo_y
 
-# The tap step leaves narrow rows beside macros without a tap, so every row gets one at each end and at least
-# every 25 um. The well rule asks for a tap within 30 um along both wells.
+# Every row needs a tap within 30 um of each cell along both wells. A row that the tap step left without one,
+# as it may do with narrow rows beside macros, gets one at each end and about every 25 um.
 set tap_master [[ord::get_db] findMaster $kit_tap]
 set tap_width [$tap_master getWidth]
 set taps_by_row {}

@@ -45,7 +45,7 @@ foreach row [$block getRows] {
   dict lappend free_rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient]]
 }
 foreach inst [$block getInsts] {
-  if {![$inst isPlaced] || [[$inst getMaster] getType] ne "CORE"} continue
+  if {![$inst isPlaced] || ![string match CORE* [[$inst getMaster] getType]]} continue
   set box [$inst getBBox]
   set y [$box yMin]
   if {![dict exists $free_rows $y]} continue
@@ -95,17 +95,16 @@ proc preplace {inst x y box} {
   dict set ::free_rows $row $pieces
 }
 
-# PORT AND PASS-THROUGH REGISTERS
-# These registers are fixed where the floorplan plans them before the cells are spread: each port register
-# beside its pin, the pass-through middle stage and the coefficient bus at the centre of the spine. Their gates
-# and buffers are placed freely around them.
+# PRE-PLACED REGISTERS
+# The port registers, the pass-through stages, the sample distribution and the coefficient bus are fixed where
+# the floorplan plans them before the cells are spread. Their gates and buffers are placed freely around them.
 set die [$block getDieArea]
 set die_width [microns [$die dx]]
 set die_height [microns [$die dy]]
 lassign [extent_of tsc_tile g_lane] tiles_x0 - tiles_x1
 lassign [extent_of tsc_tile "g_lane\\\[1\\\]"] - south_y0 - south_y1
 lassign [extent_of tsc_tile "g_lane\\\[0\\\]"] - north_y0 - north_y1
-lassign [extent_of fakeram_256x64 capture_ram] - - capture_x1 capture_y1
+lassign [extent_of fakeram_256x64 capture_ram] - - capture_x1
 lassign [extent_of fakeram_256x64 snapshot_ram] banks_x0 bank_y0 banks_x1
 set sram_width [microns [[[ord::get_db] findMaster fakeram_256x64] getWidth]]
 set centre [expr {$die_width / 2}]
@@ -113,7 +112,7 @@ set spine_y [expr {($south_y1 + $north_y0) / 2}]
 
 set south_band [list [expr {$die_width / 3}] 0 [expr {2 * $die_width / 3}] $south_y0]
 set north_band [list $tiles_x0 $north_y1 $tiles_x1 $die_height]
-set west_channel [list $capture_x1 0 $tiles_x0 $capture_y1]
+set west_end [list 0 0 $tiles_x0 $die_height]
 set east_channel [list [expr {$banks_x0 + $sram_width}] $bank_y0 [expr {$banks_x1 - $sram_width}] $die_height]
 set spine_centre [list [expr {$centre - 60}] $south_y1 [expr {$centre + 60}] $north_y0]
 set spine [list $tiles_x0 $south_y1 $tiles_x1 $north_y0]
@@ -130,8 +129,8 @@ for {set bit 0} {$bit < 256} {incr bit} {
   preplace [find_inst out_reg_data\[$bit\]] $x [expr {$die_height - ($bit % 4) * 0.54}] $north_band
 }
 
-# pass-through entry and exit beside their pins, the middle stage in a block at the spine centre, in the bit
-# order of both edges, so that no leg runs longer than half the die width and the spine height
+# pass-through entry and exit beside their pins, the middle stage in bit order in a block at the spine centre,
+# which the buses on both edges face
 for {set bit 0} {$bit <= 256} {incr bit} {
   if {$bit < 256} {
     set names [list dac_in_data\[$bit\] dac_out_data\[$bit\] pass_entry_data\[$bit\] pass_mid_data\[$bit\] \
@@ -141,7 +140,7 @@ for {set bit 0} {$bit <= 256} {incr bit} {
   }
   lassign $names in out entry mid exit
   lassign [pin_centre $in] - y
-  preplace [find_inst $entry] $capture_x1 $y $west_channel
+  preplace [find_inst $entry] $capture_x1 $y $west_end
   set x [expr {$centre - 14 + 4.0 * ($bit % 7)}]
   set y [expr {$south_y1 + 0.5 + ($north_y0 - $south_y1 - 1.0) * $bit / 256.0}]
   preplace [find_inst $mid] $x $y $spine_centre
@@ -162,10 +161,8 @@ foreach pair {{pass_entry pass_mid} {pass_mid pass_exit}} {
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
     if {$driver eq "" || ![regexp {^INV} [[$driver getMaster] getName]]} { error "no inverter drives $to$suffix" }
     $driver swapMaster [[ord::get_db] findMaster INVx5_ASAP7_75t_L]
-    set box [lmap dbu [list [[$source getBBox] xMin] [[$source getBBox] yMin] [[$source getBBox] xMax] [[$source getBBox] yMax]] {
-      microns $dbu
-    }]
-    lassign $box x0 y0 x1 y1
+    set box [$source getBBox]
+    lassign [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $dbu }] x0 y0 x1 y1
     preplace $driver $x1 $y0 [list [expr {$x0 - 10.8}] [expr {$y0 - 2.7}] [expr {$x1 + 10.8}] [expr {$y1 + 2.7}]]
     set_dont_touch [get_nets [$net getName]]
   }
@@ -199,6 +196,29 @@ for {set lane 0} {$lane < 16} {incr lane} {
   preplace [find_inst coef_bus_load\[$lane\]] $x $spine_y $spine_centre
 }
 preplace [find_inst coef_bus_commit] $centre $spine_y $spine_centre
+
+# LOOP REGION
+# The loop and the register block, which reads 656 bits of loop state, stay at the east end, so that only the
+# coefficient bus, the snapshot data and the register interface leave it through the spine and the bands.
+# Strips along bank 1 and the east edge stay outside for the pass-through exit and the port buffers.
+set loop_region [odb::dbRegion_create $block loop]
+$loop_region setRegionType INCLUSIVE
+set strip 4.0                           ;# um kept outside along bank 1 and the east edge
+lassign $east_channel x0 y0 x1 y1
+odb::dbBox_create $loop_region [um $x0] [um $y0] [um [expr {$x1 - $strip}]] [um $y1]
+odb::dbBox_create $loop_region [um $tiles_x1] 0 [um [expr {$die_width - $strip}]] [um $y0]
+set members 0
+set gates 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^(u_loop|u_core_regs)\.} $name] || [$inst getPlacementStatus] eq "FIRM"} continue
+  $loop_region addInst $inst
+  incr members
+  if {![[$inst getMaster] isSequential]} { incr gates }
+}
+# Gates carry their module's path only if synthesis writes it; without it the logic would stand outside.
+if {!$gates} { error "no gate of the loop carries its module path, so the loop region would hold only registers" }
+puts "loop region: $members cells"
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $place_density

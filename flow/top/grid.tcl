@@ -15,7 +15,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.976 -offset 1.512
 
 # M8 pairs sit on a lattice that puts one pair in the middle of each band and of the spine, so that the short
-# M5 straps there reach the mesh. The middle rows are found from the tiles, less the empty row beside them.
+# M5 straps there reach the mesh, and one more halfway between. The middle rows are found from the tiles, less
+# the empty row beside them. Wide M8 and M9 keep the static drop from the bumps within 2.5% of the supply.
 set block [ord::get_db_block]
 set die_height [ord::dbu_to_microns [[$block getDieArea] dy]]
 set south {}
@@ -36,10 +37,10 @@ if {abs(($spine_middle - $band_middle) - ($top_middle - $spine_middle)) > 0.001}
 }
 set m8_width 0.96
 set m8_spacing 0.5
-set m8_pitch [expr {($spine_middle - $band_middle) / 9}]
+set m8_pitch [expr {round(($spine_middle - $band_middle) / 18 * 1000) / 1000.0}]
 add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch \
   -offset [expr {$band_middle - ($m8_width + $m8_spacing) / 2}]
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.4 -pitch 10.0 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 1.0 -pitch 8.0 -offset 1.0
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

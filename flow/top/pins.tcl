@@ -70,18 +70,23 @@ lassign [extent_of tsc_tile "g_lane\\\[8\\\]"] east_end
 place_pin -pin_name ddc_valid -layer M7 -location [list [expr {($west_end + $east_end) / 2}] $die_height] \
   -force_to_die_boundary
 
-# WEST
-# The pass-through entry along the capture SRAMs, the resets, scan inputs and APB above them.
-lassign [extent_of fakeram_256x64 capture_ram] - - - capture_top
+# WEST AND EAST
+# The pass-through buses are centred on the spine, whose middle stage they meet, so that no leg has to climb
+# more than 63 um. The resets, scan and APB ports take the rest of the west edge, the scan outputs the rest
+# of the east edge.
+lassign [extent_of tsc_tile "g_lane\\\[1\\\]"] - - - south_top
+lassign [extent_of tsc_tile "g_lane\\\[0\\\]"] - north_bottom
+set spine_middle [expr {($south_top + $north_bottom) / 2}]
+set bus_low [expr {$spine_middle - 63}]
+set bus_high [expr {$spine_middle + 63}]
 set apb_pins [concat pclk presetn psel penable pwrite [bus paddr 0 11] [bus pwdata 0 31] [bus prdata 0 31] pready pslverr]
-place_edge_pins [concat [bus dac_in_data 0 255] dac_in_valid] west 0.5 [expr {$capture_top - 0.5}]
-place_edge_pins [concat rst_n scan_en [bus scan_in 0 8] $apb_pins] west [expr {$capture_top + 1.0}] [expr {$die_height - 1.0}]
-
-# EAST
-# The pass-through exit along snapshot bank 1, the scan outputs below it.
-lassign [extent_of fakeram_256x64 snapshot_ram] - bank_bottom
-place_edge_pins [concat [bus dac_out_data 0 255] dac_out_valid] east [expr {$bank_bottom + 0.5}] [expr {$die_height - 0.5}]
-place_edge_pins [bus scan_out 0 8] east 2.0 [expr {$bank_bottom - 2.0}]
+set west_low [concat rst_n scan_en [bus scan_in 0 8] [lrange $apb_pins 0 40]]
+set west_high [lrange $apb_pins 41 end]
+place_edge_pins [concat [bus dac_in_data 0 255] dac_in_valid] west $bus_low $bus_high
+place_edge_pins $west_low west 1.0 [expr {$bus_low - 1.0}]
+place_edge_pins $west_high west [expr {$bus_high + 1.0}] [expr {$die_height - 1.0}]
+place_edge_pins [concat [bus dac_out_data 0 255] dac_out_valid] east $bus_low $bus_high
+place_edge_pins [bus scan_out 0 8] east 2.0 [expr {$bus_low - 1.0}]
 
 set unplaced [lmap port [$block getBTerms] {
   if {[$port getSigType] in {POWER GROUND} || [llength [$port getBPins]]} continue
