@@ -1,0 +1,72 @@
+====
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and 22 ps setup uncertainty, in ps; placement
+figures use placement parasitics with ideal clocks. Area is standard-cell area
+(um2). Records of the runs are beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - 1
+     - tile
+     - place (first RTL, 2,857 registers)
+     - +13.7
+     - 0
+     - --
+     - --
+     - --
+     - --
+     - ``01-tile-placement.rst``
+   * - 2
+     - tile
+     - place
+     - +21.3
+     - 0
+     - +22.9
+     - --
+     - --
+     - 2227 (59.7% with taps)
+     - ``01-tile-placement.rst``
+   * - 3
+     - top
+     - place, pass-through legs buffered
+     - -28.6
+     - --
+     - --
+     - 12,922 (trial global route)
+     - --
+     - --
+     - ``02-top-placement.rst``
+   * - 4
+     - top
+     - place, loop and register block fenced east
+     - -131.5
+     - -1,907
+     - +19.8
+     - 2,907 (trial global route)
+     - --
+     - --
+     - ``02-top-placement.rst``
+   * - 5
+     - top
+     - place, capture read data registered beside the SRAMs
+     - -19.4
+     - -57.8
+     - +19.6
+     - --
+     - --
+     - --
+     - ``03-capture-readback.rst``
