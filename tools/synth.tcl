@@ -41,7 +41,10 @@ foreach module [var BLACKBOXES] { lappend options -blackbox $module }
 read_rtl {*}$options {*}[var RTL_FILES]
 read_sdc -read_dir [var SDC_HELPER_DIR /opt/signoff] [var SYNTH_SDC]
 
-synthesize -effort [var SYNTH_EFFORT medium]
+# The inner stages guide the equivalence check, and leave the netlist as it is.
+set stages [file rootname $netlist].stages
+file delete -force $stages
+synthesize -effort [var SYNTH_EFFORT medium] -stages $stages
 
 # RESULTS
 file mkdir [file dirname [var SYNTH_REPORT]] [file dirname [var SYNTH_STAT]]
