@@ -43,6 +43,7 @@ tsc_tile_LAST = finish
 tsc_tile_VIEWS = ss ff tt
 tsc_tile_STREAM = yes
 tsc_tile_MACRO_GDS =
+tsc_tile_GDS_ALLOW_EMPTY =
 
 # TOP
 # The tile is a black box in synthesis and a hardened macro in layout, through its views.
@@ -55,8 +56,11 @@ tsc_top_SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.
 tsc_top_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/tsc_tile/views/tsc_tile.lef
 tsc_top_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_$(1).lib
 tsc_top_SCAN_CHAINS = 9
-tsc_top_LAST = place
+tsc_top_LAST = finish
 tsc_top_VIEWS =
+tsc_top_STREAM = yes
+tsc_top_MACRO_GDS = $(BUILD)/tsc_tile/tsc_tile.gds $(BUILD)/tsc_top/fakeram_256x64.gds
+tsc_top_GDS_ALLOW_EMPTY =
 
 # A level takes part once its floorplan script is there.
 LEVELS ?= $(foreach level,tsc_tile tsc_top,$(if $(wildcard $($(level)_DIR)/floorplan.tcl),$(level)))
@@ -139,7 +143,8 @@ $(BUILD)/$(1)/$(1).gds.sig: $(BUILD)/$(1)/$($(1)_LAST).def flow/common/gds.py $(
 
 $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds.sig
 	$$(call run,$(BUILD)/$(1)/logs/gds.log,$(STREAM) --def $(BUILD)/$(1)/$($(1)_LAST).def --tech $(KIT_LYT) \
-	  --lef $(KIT_LEFS) $($(1)_MACRO_LEFS) --gds $(KIT_GDS) $($(1)_MACRO_GDS) --out $$@)
+	  --lef $(KIT_LEFS) $($(1)_MACRO_LEFS) --gds $(KIT_GDS) $($(1)_MACRO_GDS) \
+	  $(if $($(1)_GDS_ALLOW_EMPTY),--allow-empty '$($(1)_GDS_ALLOW_EMPTY)') --out $$@)
 
 .PHONY: $(1) $(1)-synth $(1)-views $(1)-gds clean-$(1)
 $(1): $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/reports/$($(1)_LAST).rpt $(1)-views $(if $($(1)_STREAM),$(1)-gds)
@@ -185,4 +190,15 @@ endef
 
 $(foreach level,tsc_tile tsc_top,$(eval $(call level_rules,$(level))))
 
+# TOP STREAM AND SUPPLIES
+# The kit has no layout of its SRAMs: the stream takes a cell with their outline alone, so that they stay black
+# boxes. The bumps stand on the grid's M9 straps, and sign-off feeds the supplies at them.
+$(BUILD)/tsc_top/fakeram_256x64.gds: flow/top/black_box.py $(KIT_DIR)/lef/fakeram_256x64.lef
+	$(PYTHON_EXE) flow/top/black_box.py --lef $(KIT_DIR)/lef/fakeram_256x64.lef --cell fakeram_256x64 --out $@
+
+$(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/grid.odb flow/top/bumps.tcl
+	$(call run,$(BUILD)/tsc_top/logs/bumps.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/grid.odb) REPORT=$@ \
+	  $(PNR) flow/top/bumps.tcl)
+
 FORCE:
+include ci.mk

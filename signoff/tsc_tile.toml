@@ -3,7 +3,8 @@ design = "designs/tsc_tile.json"
 
 [files]
 synth = "build/tsc_tile/synth.v"
-def = "build/tsc_tile/place.def"
+def = "build/tsc_tile/finish.def"
+gds = "build/tsc_tile/tsc_tile.gds"
 
 [[mode]]
 name = "func"

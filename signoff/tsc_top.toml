@@ -1,10 +1,11 @@
-include = "signoff/tsc_top.limits.toml"
+include = ["signoff/tsc_top.limits.toml", "build/tsc_top/reports/power_sources.toml"]
 design = "designs/tsc_top.json"
 patience = 3
 
 [files]
 synth = "build/tsc_top/synth.v"
-def = "build/tsc_top/place.def"
+def = "build/tsc_top/finish.def"
+gds = "build/tsc_top/tsc_top.gds"
 
 [[mode]]
 name = "func"
@@ -32,6 +33,7 @@ name = "fakeram_256x64"
 [[macro]]
 name = "tsc_tile"
 lef = "build/tsc_tile/views/tsc_tile.lef"
+gds = "build/tsc_tile/tsc_tile.gds"
 lib = { slow = "build/tsc_tile/views/tsc_tile_ss.lib", typical = "build/tsc_tile/views/tsc_tile_tt.lib", fast = "build/tsc_tile/views/tsc_tile_ff.lib" }
 
 [[inserted]]
@@ -39,3 +41,42 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties the scan outputs low"
+
+# Clock-domain crossings of the APB handshake and the resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_core_regs.ack"]
+reason = "request and acknowledge of the APB handshake, each into a tsc_sync two-flop synchronizer (sync_stage1, sync_stage2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_sync.sync1"]
+reason = "core reset pin into its tsc_reset_sync synchronizer (sync1, sync2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_prst_sync.sync1"]
+reason = "APB reset pin into its tsc_reset_sync synchronizer (sync1, sync2)"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_rst_sync.sync2"]
+reason = "the synchronized core reset reaches the APB side only through u_apb.u_core_rst_sync, a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+reason = "held stable while the request is high; the core loads from them only on a new rising request out of u_core_regs.u_req_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.ack_rdata", "u_core_regs.ack_error"]
+reason = "loaded before the acknowledge rises and held until the next request; the APB side samples them only once u_apb.u_ack_sync shows the acknowledge"
+
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["g_lane[*].u_tile.scan_in"]
+reason = "in the functional mode scan_en is 0, so the tiles' scan multiplexers pass the functional data; the scan inputs only shift in mode shift"

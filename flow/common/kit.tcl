@@ -2,6 +2,7 @@
 set kit_dir $::env(FLOW_HOME)/platforms/asap7
 set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set kit_rc $kit_dir/setRC.tcl
+set kit_rcx_rules $kit_dir/rcx_patterns.rules
 set kit_tracks $kit_dir/openRoad/make_tracks.tcl
 set kit_site asap7sc7p5t
 
@@ -27,6 +28,13 @@ proc kit_libs {corner} {
 # CELLS
 set kit_tap TAPCELL_ASAP7_75t_L
 set kit_port_buffer BUFx2_ASAP7_75t_L
+set kit_clock_buffer BUFx12f_ASAP7_75t_L
+# Plain fillers of each threshold, which rows of that threshold take. Decap cells placed after routing can
+# break spacing to the wires.
+set kit_fillers {}
+foreach vt $kit_vts {
+  lappend kit_fillers FILLER_ASAP7_75t_[string map {VT {}} $vt] FILLERxp5_ASAP7_75t_[string map {VT {}} $vt]
+}
 
 # The smallest cells crowd the router, as in the stock platform. DFFHQx4 and the flops with a set or clear
 # have no scan twin.

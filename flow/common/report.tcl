@@ -15,11 +15,22 @@ set placed 0
 foreach inst [$block getInsts] {
   if {[$inst isPlaced] && ![string match PHY_* [$inst getName]]} { set placed 1; break }
 }
-if {$placed} {
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} { set routed 1; break }
+}
+if {$routed} {
+  extract_parasitics -ext_model_file $kit_rcx_rules -for_timing
+  set wires "extracted parasitics"
+} elseif {$placed} {
   estimate_parasitics -placement
   set wires "placement parasitics"
 } else {
   set wires "no wires"
+}
+if {$::clock_tree_built} {
+  read_constraints
+  append wires ", propagated clock"
 }
 section "Timing at $::env(CORNER), $wires" [captured report_worst_slack -max -digits 1][captured report_tns -digits 1][captured report_worst_slack -min -digits 1]
 
@@ -72,6 +83,17 @@ section "Cells" [format "cells %d\nflops %d\nSLVT %d (%.1f%%)\ncell area %.1f um
   $cells $flops $slvt [expr {100.0 * $slvt / max($cells, 1)}] $area $core_area [expr {100.0 * $area / $core_area}]]
 
 section "Limits" [captured report_check_types -max_slew -max_capacitance -max_fanout]
+
+# The flow leaves scan_en free so that shift paths are repaired; the functional mode holds it at 0.
+if {[llength [get_ports -quiet scan_en]]} { set_case_analysis 0 [get_ports scan_en] }
+section "Unconstrained endpoints" [captured check_setup -unconstrained_endpoints -verbose]
+
+# SUPPLY
+set supply ""
+foreach net {VDD VSS} {
+  append supply [captured check_power_grid -net $net]
+}
+section "Supply nets" $supply
 
 set out [open $::env(REPORT) w]
 puts $out [string trimleft $text]

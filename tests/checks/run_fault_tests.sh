@@ -222,5 +222,39 @@ printf 'FIGURE latency_cycles 16\nFIGURE latency_cycles 15\n' > $work/latency_tw
 run latency_differs fail "latency differs between runs" $latency $work/latency_two.txt
 run latency_missing_log fail "missing input" $latency $work/nothing.log
 
+# FLOW RESULTS
+# flow_copy NAME: a copy of the placed test result in $work/NAME, to be damaged by the caller.
+flow_copy() {
+    rm -rf "$work/$1"
+    cp -r tests/checks/flow "$work/$1"
+}
+flow="$checks/check_flow.py --pending $work/nothing.pending --messages tools/flow_messages.txt"
+stages="floorplan place"
+run flow_good pass "" $flow tsc_tile tests/checks/flow $stages
+flow_copy flow_setup
+sed -i 's/^worst slack max 21.4$/worst slack max -3.5/' $work/flow_setup/reports/place.rpt
+run flow_negative_setup fail "worst -3.5 ps at SS" $flow tsc_tile $work/flow_setup $stages
+printf 'flow/tsc_tile:setup  the clock tree is not built yet\n' > $work/flow.pending
+run flow_setup_pending pass "" $checks/check_flow.py --pending $work/flow.pending tsc_tile $work/flow_setup $stages
+flow_copy flow_hold
+sed -i 's/^worst slack min 8.2$/worst slack min -1.0/' $work/flow_hold/reports/place.rpt
+run flow_negative_hold fail "failing: hold" $flow tsc_tile $work/flow_hold $stages
+flow_copy flow_sdc
+sed -i "1i [WARNING STA-0363] pin 'u_core/nothing/D' not found." $work/flow_sdc/logs/place.log
+run flow_sdc_no_match fail "failing: sdc" $flow tsc_tile $work/flow_sdc $stages
+flow_copy flow_unconstrained
+sed -i '/^== Unconstrained endpoints$/a Warning: There are 3 unconstrained endpoints.' $work/flow_unconstrained/reports/place.rpt
+run flow_unconstrained fail "failing: unconstrained" $flow tsc_tile $work/flow_unconstrained $stages
+flow_copy flow_no_supply
+sed -i '/^== Supply$/d' $work/flow_no_supply/reports/place.rpt
+run flow_supply_unreported fail "supply         FAIL  not reported" $flow tsc_tile $work/flow_no_supply $stages
+flow_copy flow_unparsed
+sed -i 's/^worst slack min 8.2$/worst slack min n\/a/' $work/flow_unparsed/reports/place.rpt
+run flow_unparsed_report fail "unparsed report" $flow tsc_tile $work/flow_unparsed $stages
+flow_copy flow_unfinished
+: > $work/flow_unfinished/logs/place.log
+run flow_unfinished_log fail "unfinished log" $flow tsc_tile $work/flow_unfinished $stages
+run flow_missing_report fail "missing input" $flow tsc_tile $work/flow_unfinished floorplan cts
+
 echo "$passed as expected, $failed wrong"
 [ $failed -eq 0 ]

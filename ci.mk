@@ -1,0 +1,113 @@
+# CONTINUOUS INTEGRATION
+# make ci runs the steps in order, the quick ones first, and stops at the first that fails unless
+# signoff/pending has a row ci:STEP for it. A listed step that fails is shown as open and counted with the
+# passes. Each step's output goes to build/ci/logs/STEP.log.
+CI_DIR = $(BUILD)/ci
+CI_LEVELS = tsc_tile tsc_top
+CI_THREADS = 4
+SIGNOFF ?= signoff
+SIGNOFF_JOBS = 4
+PENDING = signoff/pending
+# The testbench is not finished: mutants join once it passes.
+CI_BENCH_CHECKS ?= lock,design,bench
+
+CI_STEPS = model filters fault-tests unit-tile unit-loop unit-infra flow $(addprefix equiv-,$(CI_LEVELS)) \
+  $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
+  $(addprefix results-,$(CI_LEVELS)) $(addprefix bench-,$(CI_LEVELS))
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@mkdir -p $(CI_DIR)/logs
+	@pending() { \
+	  [ -f $(PENDING) ] || return 1; \
+	  while read -r key reason; do \
+	    case "$$key" in ''|'#'*) continue ;; esac; \
+	    if [[ $$1 == $$key ]]; then echo "$$reason"; return 0; fi; \
+	  done < $(PENDING); \
+	  return 1; \
+	}; \
+	passed=0; failed=0; skipped=""; begin=$$(date +%s); \
+	for step in $(CI_STEPS); do \
+	  if [ $$failed -gt 0 ]; then skipped="$$skipped $$step"; continue; fi; \
+	  log=$(CI_DIR)/logs/$$step.log; start=$$(date +%s); \
+	  $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; status=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); \
+	  if [ $$status -eq 0 ]; then \
+	    passed=$$((passed + 1)); printf '%-22s pass  %5d s\n' $$step $$seconds; \
+	  elif reason=$$(pending ci:$$step); then \
+	    passed=$$((passed + 1)); printf '%-22s open  %5d s  %s\n' $$step $$seconds "$$reason"; \
+	  else \
+	    failed=$$((failed + 1)); printf '%-22s FAIL  %5d s  %s\n' $$step $$seconds $$log; tail -n 25 $$log; \
+	  fi; \
+	done; \
+	[ -z "$$skipped" ] || echo "not run:$$skipped"; \
+	echo "total $$(( $$(date +%s) - begin )) s"; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# MODEL
+ci-model:
+	python3 model/tsc_model.py --selftest
+
+ci-filters:
+	python3 model/filter_design.py
+
+# OWN CHECKS
+ci-fault-tests:
+	bash tests/checks/run_fault_tests.sh
+
+# UNIT TESTS
+TILE_TEST = $(abspath tests/tile/tsc_tile_tb.v $(tsc_tile_RTL))
+TILE_VECTORS = +vectors=$(abspath tests/cases/tile_vectors.hex)
+ci-unit-tile:
+	rm -rf $(CI_DIR)/unit-tile
+	mkdir -p $(CI_DIR)/unit-tile
+	cd $(CI_DIR)/unit-tile && $(call simulate,tsc_tile_tb,$(TILE_TEST),$(TILE_VECTORS)) > sim.log 2>&1 \
+	  || { tail -n 20 sim.log; exit 1; }
+	tail -n 3 $(CI_DIR)/unit-tile/sim.log
+	grep -q '^tile: PASS$$' $(CI_DIR)/unit-tile/sim.log
+
+ci-unit-loop:
+	BUILD_DIR=$(abspath $(CI_DIR)/unit-loop) bash tests/loop/run.sh
+
+ci-unit-infra:
+	BUILD_DIR=$(abspath $(CI_DIR)/unit-infra) bash tests/infra/run.sh
+
+# FLOW
+ci-flow:
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_THREADS) $(CI_LEVELS)
+
+# LEVELS
+define ci_level_rules
+ci-bench-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --only $(CI_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$(1)_bench
+
+ci-equiv-$(1): $(1)-equiv
+
+# The early run takes the placed DEF, the first with the scan chains stitched.
+ci-early-$(1):
+	$(SIGNOFF) run signoff/$(1).toml --early $(BUILD)/$(1)/place.def -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$(1)_early
+
+ci-floorplan-$(1):
+	TILE_LEF=$(BUILD)/tsc_tile/views/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
+	  signoff/checks/check_floorplan.tcl $(1) $(BUILD)/$(1)/place.def place
+
+ci-vt-$(1):
+	signoff/checks/check_vt.tcl $(1) $(BUILD)/$(1)/$($(1)_LAST).def
+
+ci-results-$(1):
+	python3 signoff/checks/check_flow.py --pending $(PENDING) $(1) $(BUILD)/$(1) \
+	  $(call before,$($(1)_LAST),$(call stages,$(1))) $($(1)_LAST)
+endef
+
+# EQUIVALENCE
+# The netlist of the level's last stage against its RTL, with hardened blocks and SRAMs as boxes.
+define equiv_rules
+.PHONY: $(1)-equiv
+$(1)-equiv: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/synth.v
+	DESIGN=$(1) DESIGN_JSON=designs/$(1).json RTL_FILES="$($(1)_RTL)" BLACKBOXES="$($(1)_BLACKBOXES)" \
+	  MACRO_LIBS="$($(1)_SYNTH_MACRO_LIBS)" INPUT=$(BUILD)/$(1)/$($(1)_LAST).odb SYNTH_NETLIST=$(BUILD)/$(1)/synth.v \
+	  SCAN_ENABLE=scan_en SCAN_OUT=scan_out WORK=$(CI_DIR)/equiv/$(1) $(EQUIV_CHECK)
+endef
+
+$(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(call equiv_rules,$(level))))

@@ -1,0 +1,8 @@
+source flow/common/open.tcl
+
+# FILL
+filler_placement $kit_fillers
+global_connect
+check_placement -verbose
+
+save

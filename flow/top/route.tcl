@@ -1,0 +1,58 @@
+set corners {SS FF}
+source flow/common/open.tcl
+set reports [file dirname $::env(OUTPUT)]/reports
+file mkdir $reports
+set block [ord::get_db_block]
+
+# PASS-THROUGH LEGS
+# The 512 legs cross the tile rows unbuffered, 190 to 260 um from end to end. Their inverters take the largest
+# size, and they keep to M6 and M7 and to at most 6% over the straight way: a leg that the router leads 300 um
+# round the spine centre slows to 440 ps at SS, against the limit of 250 ps.
+set leg_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
+set legs {}
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch]} continue
+  lappend legs $net
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { [$term getInst] swapMaster $leg_inverter }
+  }
+}
+if {[llength $legs] != 512} { error "expected 512 pass-through legs, found [llength $legs]" }
+detailed_placement
+foreach net $legs {
+  lassign [lmap term [$net getITerms] { lrange [$term getAvgXY] 1 2 }] from to
+  set span [ord::dbu_to_microns [expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}]]
+  set_net_routing -layers M6-M7 -max_length [expr {1.06 * $span + 4.0}] [get_nets [$net getName]]
+}
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $reports/congestion.rpt
+estimate_parasitics -global_routing
+report_slack global
+
+# REPAIR ON GLOBAL ROUTES
+# Hold repair may use the kit's delay cells, which the dont-use list bars for their size: one pads as much
+# as three of the smallest buffers, and the SRAM inputs need about 50 ps each.
+global_route -start_incremental
+repair_timing -setup
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $kit_dont_use
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+estimate_parasitics -global_routing
+report_slack repaired
+
+# DETAILED ROUTE
+detailed_route -output_drc $reports/route_drc.rpt
+check_wiring
+
+# The database and DEF go out ahead of extraction, which drops the router's patches.
+save
+
+# EXTRACTED TIMING
+extract_parasitics -ext_model_file $kit_rcx_rules -for_timing
+report_slack extracted
+report_clock_latency -include_internal_latency -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,2186 @@
+`timescale 1ns/1ps
+
+module tsc_top_tb;
+
+  // SIZES AND REGISTER MAP
+
+  localparam int LANES = 16;
+  localparam int HIST = 1024;
+  localparam int CAP_SPAN_MAX = 240;
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_SCRATCH     = 12'h004;
+  localparam logic [11:0] REG_STATUS      = 12'h008;
+  localparam logic [11:0] REG_CTRL        = 12'h010;
+  localparam logic [11:0] REG_STEP        = 12'h014;
+  localparam logic [11:0] REG_LOOP_STATUS = 12'h018;
+  localparam logic [11:0] REG_CAP_CTRL    = 12'h020;
+  localparam logic [11:0] REG_CAP_ADDR    = 12'h024;
+  localparam logic [11:0] REG_CAP_DATA    = 12'h028;
+  localparam logic [11:0] REG_SKEW        = 12'h040;
+  localparam logic [11:0] REG_CORR        = 12'h080;
+  localparam logic [31:0] ID_VALUE        = 32'h5453_4301;
+
+  localparam int KIND_UNMAPPED = 0;
+  localparam int KIND_APB      = 1;
+  localparam int KIND_CORE     = 2;
+
+  localparam int STIM_IDLE   = 0;
+  localparam int STIM_TONE   = 1;
+  localparam int STIM_RANDOM = 2;
+  localparam int STIM_CONST  = 3;
+  localparam int STIM_GOLDEN = 4;
+
+  // half-band and subfilter coefficients, scale 2^-12
+  localparam longint H1 = 2528;
+  localparam longint H2 = -636;
+  localparam longint H3 = 208;
+  localparam longint H4 = -47;
+  localparam longint A1 = 6016;
+  localparam longint A2 = -1064;
+  localparam longint A3 = 72;
+  localparam longint B1 = -16;
+  localparam longint B2 = 8640;
+  localparam longint B3 = -2079;
+
+  // DEVICE UNDER TEST
+
+  logic                  clk;
+  logic                  rst_n;
+  logic                  adc_valid;
+  logic [12*LANES-1:0]   adc_data;
+  wire                   ddc_valid;
+  wire  [16*LANES-1:0]   ddc_data;
+  logic                  dac_in_valid;
+  logic [255:0]          dac_in_data;
+  wire                   dac_out_valid;
+  wire  [255:0]          dac_out_data;
+  logic                  pclk;
+  logic                  presetn;
+  logic                  psel;
+  logic                  penable;
+  logic                  pwrite;
+  logic [11:0]           paddr;
+  logic [31:0]           pwdata;
+  wire  [31:0]           prdata;
+  wire                   pready;
+  wire                   pslverr;
+  logic                  scan_en;
+  logic [8:0]            scan_in;
+  wire  [8:0]            scan_out;
+
+  tsc_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .adc_valid     (adc_valid),
+    .adc_data      (adc_data),
+    .ddc_valid     (ddc_valid),
+    .ddc_data      (ddc_data),
+    .dac_in_valid  (dac_in_valid),
+    .dac_in_data   (dac_in_data),
+    .dac_out_valid (dac_out_valid),
+    .dac_out_data  (dac_out_data),
+    .pclk          (pclk),
+    .presetn       (presetn),
+    .psel          (psel),
+    .penable       (penable),
+    .pwrite        (pwrite),
+    .paddr         (paddr),
+    .pwdata        (pwdata),
+    .prdata        (prdata),
+    .pready        (pready),
+    .pslverr       (pslverr),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // BENCH STATE
+
+  string  test_name;
+  bit debug;
+  real    clk_period;
+  real    clk_high;
+  real    clk_low;
+  real    watchdog_ns;
+
+  // core domain as the bench sees it
+  int     cyc;                         // clk rising edges since time zero
+  bit     core_sync1;
+  bit     core_sync2;
+  bit     in_reset;
+  int     r0_cyc;
+  int     e0_cyc;
+  int     reset_count;
+  real    reset_from_ns [8];
+  real    reset_to_ns [8];
+
+  // APB domain as the bench sees it
+  int     pcyc;
+  bit     apb_sync1;
+  bit     apb_sync2;
+  bit     apb_rst_edge;                // the APB domain acted in reset at the last pclk edge
+  bit     apb_in_reset;
+  bit     apb_known;
+  real    apb_exit_ns;
+  real    last_pclk_rise_ns;
+  logic [31:0] scratch;
+
+  // in_reg history and pass-through history
+  logic [12*LANES-1:0] hist_data [HIST];
+  bit                  hist_valid [HIST];
+  bit                  hist_rst [HIST];
+  logic [255:0]        dac_hist_data [4];
+  bit                  dac_hist_valid [4];
+
+  // expected outputs after the last clk edge
+  bit                  exp_valid;
+  bit                  exp_data_known;
+  logic [16*LANES-1:0] exp_data;
+  bit                  exp_dac_valid;
+  logic [255:0]        exp_dac_data;
+
+  // core registers of the model
+  bit          loop_en;
+  logic [4:0]  step;
+  logic [7:0]  cap_vector;
+  logic [2:0]  cap_word;
+  longint      skew [LANES];
+  longint      corr [LANES];
+  int          updates;
+  bit          last_ok;
+  bit          last_ok_unsure;
+
+  // coefficient sets: in use, next, previous
+  longint      act_c1 [LANES];
+  longint      act_c2 [LANES];
+  longint      act_c3 [LANES];
+  bit          act_zero;
+  longint      nxt_c1 [LANES];
+  longint      nxt_c2 [LANES];
+  longint      nxt_c3 [LANES];
+  bit          nxt_zero;
+  longint      old_c1 [LANES];
+  longint      old_c2 [LANES];
+  longint      old_c3 [LANES];
+  bit          old_zero;
+  longint      snap_skew [LANES];
+
+  // snapshot banks and correlator results
+  logic [16*LANES-1:0] bank [2][256];
+  bit          usable_acc;
+  longint      r_slot [2][LANES];
+  bit          r_ok [2];
+  longint      last_delta [LANES];
+  int          last_update_cyc;
+  int          update_ring [8];
+  int          update_total;
+
+  // capture
+  bit          cap_started;
+  bit          cap_busy;
+  bit          cap_done_flag;
+  bit          cap_have_data;
+  int          cap_wmin;
+  int          cap_wmax;
+  int          cap_span;
+  bit          cap_cand [CAP_SPAN_MAX];
+  logic [12*LANES-1:0] cap_buf [CAP_SPAN_MAX + 256];
+  int          arms_ignored;
+  bit          cap_done_before;
+
+  // stimulus
+  int          stim_mode;
+  int          stim_from_cyc;
+  int          valid_percent;
+  logic [11:0] const_sample;
+  int          gap_from [16];
+  int          gap_to [16];
+  int          gap_count;
+  int          random_from;
+  int          random_to;
+  int          marker_cyc;
+  real         true_skew [LANES];
+  real         tone_amp [3];
+  real         tone_omega [3];
+  real         tone_phase [3];
+
+  // golden stream
+  logic [12*LANES:0]   golden_in [3000];
+  logic [16*LANES:0]   golden_out [3000];
+  logic [31:0]         golden_cfg [1024];
+  int                  golden_cycles;
+  bit                  golden_on;
+
+  // APB transfer results
+  logic [31:0] x_rdata;
+  logic        x_err;
+  int          x_waits;
+  bit          x_abandoned;
+  bit          x_active;
+  int          x_t0;
+  int          x_t1;
+  real         x_t0_ns;
+  real         x_setup_ns;
+  real         x_t1_ns;
+  real         last_core_end_ns;
+  bit          apb_reset_since_core;
+  int          core_waits_max;
+  int          core_span_max;
+  int          ambiguous_reads;
+  int          class_b_count;
+
+  // figures
+  bit          fig_on;
+  int          latency;
+  int          commit_count;
+  int          commit_prev;
+  int          commit_gap_max;
+  int          commit_pending_cyc;
+  bit          commit_watch;
+  int          commit_watch_end;
+  bit          vpc_started;
+  int          vpc_cycles;
+  int          vpc_valid;
+
+  // FAILURE
+
+  function automatic void fail(string why);
+    $display("BENCH FAIL %s (time %0.3f ns, clk edge %0d, E0 + %0d)", why, $realtime, cyc, cyc - e0_cyc);
+    $finish;
+  endfunction
+
+  // ARITHMETIC
+
+  function automatic longint sat16(longint value);
+    if (value > 32767)
+      return 32767;
+    if (value < -32768)
+      return -32768;
+    return value;
+  endfunction
+
+  function automatic longint sample_of(logic [12*LANES-1:0] vector, int lane);
+    return longint'($signed(vector[12*lane +: 12]));
+  endfunction
+
+  function automatic longint out_of(logic [16*LANES-1:0] vector, int lane);
+    return longint'($signed(vector[16*lane +: 16]));
+  endfunction
+
+  function automatic logic [15:0] tile_output(logic [131:0] window, longint c1, longint c2, longint c3);
+    longint x [11];
+    longint up;
+    longint um;
+    longint u3p;
+    longint u3m;
+    longint x0;
+    longint x1;
+    longint xm1;
+    longint e;
+    longint d1;
+    longint d2;
+    longint p1;
+    longint p3;
+    logic signed [127:0] wide_x;
+    logic signed [127:0] wide_p1;
+    logic signed [127:0] wide_p3;
+    logic signed [127:0] wide_c2;
+    logic signed [127:0] wide_d2;
+    logic signed [127:0] sum;
+    logic signed [127:0] quotient;
+    logic signed [127:0] rest;
+    logic signed [127:0] half;
+
+    for (int i = 0; i < 11; i++)
+      x[i] = longint'($signed(window[12*i +: 12]));
+
+    // midpoints, x[i] = x(m - 5 + i)
+    up  = H1 * (x[6] + x[5]) + H2 * (x[7] + x[4]) + H3 * (x[8] + x[3]) + H4 * (x[9] + x[2]);
+    um  = H1 * (x[5] + x[4]) + H2 * (x[6] + x[3]) + H3 * (x[7] + x[2]) + H4 * (x[8] + x[1]);
+    u3p = H1 * (x[7] + x[6]) + H2 * (x[8] + x[5]) + H3 * (x[9] + x[4]) + H4 * (x[10] + x[3]);
+    u3m = H1 * (x[4] + x[3]) + H2 * (x[5] + x[2]) + H3 * (x[6] + x[1]) + H4 * (x[7] + x[0]);
+
+    // subfilters
+    x0  = x[5] * 4096;
+    x1  = x[6] * 4096;
+    xm1 = x[4] * 4096;
+    e   = up - um;
+    d1  = A1 * e + A2 * (x1 - xm1) + A3 * (u3p - u3m);
+    d2  = B1 * (up + um - 2 * x0) + B2 * (x1 + xm1 - 2 * x0) + B3 * (u3p + u3m - 2 * x0);
+
+    // products and exact sum at scale 2^-57
+    p1 = c1 * d1;
+    p3 = c3 * e;
+    wide_x  = x[5];
+    wide_p1 = p1;
+    wide_p3 = p3;
+    wide_c2 = c2;
+    wide_d2 = d2;
+    sum = (wide_x <<< 57) - (wide_p1 <<< 17) + wide_c2 * wide_d2 + (wide_p3 <<< 13);
+
+    // one rounding, ties to even, then saturation
+    half = 128'sd1 <<< 52;
+    quotient = sum >>> 53;
+    rest = sum - (quotient <<< 53);
+    if (rest > half || (rest == half && quotient[0]))
+      quotient = quotient + 1;
+    if (quotient > 32767)
+      quotient = 32767;
+    else if (quotient < -32768)
+      quotient = -32768;
+    return quotient[15:0];
+  endfunction
+
+  function automatic void next_set_from_skews();
+    bit all_zero;
+    all_zero = 1;
+    for (int k = 0; k < LANES; k++) begin
+      longint own;
+      longint prior;
+      longint later;
+      own = snap_skew[k];
+      prior = snap_skew[(k + LANES - 1) % LANES];
+      later = snap_skew[(k + 1) % LANES];
+      nxt_c1[k] = own;
+      nxt_c2[k] = 2 * own * later + 2 * prior * own - own * own;
+      nxt_c3[k] = own * later - prior * own;
+      if (own != 0)
+        all_zero = 0;
+    end
+    nxt_zero = all_zero;
+  endfunction
+
+  // output vector for edge c from the in_reg vectors loaded at c-17, c-16 and c-15
+  function automatic logic [16*LANES-1:0] model_vector(int c, bit use_old);
+    logic [36*LANES-1:0] row;
+    logic [16*LANES-1:0] result;
+    bit zero_set;
+    row = {hist_data[(c - 15) % HIST], hist_data[(c - 16) % HIST], hist_data[(c - 17) % HIST]};
+    result = '0;
+    if (row == '0)
+      return result;
+    zero_set = use_old ? old_zero : act_zero;
+    for (int k = 0; k < LANES; k++) begin
+      if (zero_set)
+        result[16*k +: 16] = 16'(sample_of(row[12*LANES +: 12*LANES], k) * 16);
+      else if (use_old)
+        result[16*k +: 16] = tile_output(row[12*(LANES + k - 5) +: 132], old_c1[k], old_c2[k], old_c3[k]);
+      else
+        result[16*k +: 16] = tile_output(row[12*(LANES + k - 5) +: 132], act_c1[k], act_c2[k], act_c3[k]);
+    end
+    return result;
+  endfunction
+
+  // CORE MODEL
+
+  function automatic void core_reset_state();
+    loop_en = 0;
+    step = 5'd12;
+    cap_vector = 0;
+    cap_word = 0;
+    updates = 0;
+    last_ok = 0;
+    last_ok_unsure = 0;
+    usable_acc = 0;
+    r_ok[0] = 0;
+    r_ok[1] = 0;
+    act_zero = 1;
+    nxt_zero = 1;
+    old_zero = 1;
+    for (int k = 0; k < LANES; k++) begin
+      skew[k] = 0;
+      corr[k] = 0;
+      snap_skew[k] = 0;
+      act_c1[k] = 0;
+      act_c2[k] = 0;
+      act_c3[k] = 0;
+      nxt_c1[k] = 0;
+      nxt_c2[k] = 0;
+      nxt_c3[k] = 0;
+      old_c1[k] = 0;
+      old_c2[k] = 0;
+      old_c3[k] = 0;
+    end
+    if (cap_busy)
+      cap_have_data = 0;
+    cap_started = 0;
+    cap_busy = 0;
+    cap_done_flag = 0;
+    commit_watch = 0;
+  endfunction
+
+  function automatic void correlate(int slot);
+    for (int k = 0; k < LANES; k++) begin
+      longint total;
+      total = 0;
+      for (int i = 0; i < 255; i++) begin
+        longint own;
+        longint other;
+        own = out_of(bank[slot][i], k);
+        if (k < LANES - 1)
+          other = out_of(bank[slot][i], k + 1);
+        else
+          other = out_of(bank[slot][i + 1], 0);
+        total = (own >= 0) ? total + other : total - other;
+      end
+      r_slot[slot][k] = total;
+    end
+  endfunction
+
+  function automatic void lms_update(int bank_period);
+    int slot;
+    longint q [LANES];
+    slot = bank_period % 2;
+    if (r_ok[slot]) begin
+      for (int k = 0; k < LANES; k++) begin
+        corr[k] = r_slot[slot][k];
+        q[k] = r_slot[slot][k] >>> step;
+      end
+      for (int k = 0; k < LANES; k++) begin
+        last_delta[k] = q[k] - q[(k + LANES - 1) % LANES];
+        skew[k] = sat16(skew[k] + last_delta[k]);
+      end
+      updates = updates + 1;
+      last_ok = 1;
+      last_ok_unsure = 0;
+      last_update_cyc = cyc;
+      update_ring[update_total % 8] = cyc;
+      update_total = update_total + 1;
+    end
+    else if (loop_en) begin
+      last_ok = 0;
+      last_ok_unsure = 0;
+    end
+    else begin
+      // a bank judged while the loop is off may leave LAST_OK as it was
+      last_ok_unsure = 1;
+    end
+  endfunction
+
+  function automatic void capture_edge();
+    if (cap_busy && cyc == cap_wmax + 256) begin
+      for (int o = 0; o < cap_span + 255; o++)
+        cap_buf[o] = hist_data[(cap_wmin + 1 + o) % HIST];
+      for (int o = 0; o < CAP_SPAN_MAX; o++)
+        cap_cand[o] = (o < cap_span);
+      cap_busy = 0;
+      cap_done_flag = 1;
+      cap_have_data = 1;
+    end
+  endfunction
+
+  function automatic void loop_edge();
+    int j;
+    int period;
+    int address;
+    j = cyc - e0_cyc;
+    period = j / 256;
+    address = j % 256;
+
+    // period boundary: close the finished bank and switch coefficient sets
+    if (address == 0 && j > 0) begin
+      bit same;
+      r_ok[(period - 1) % 2] = usable_acc;
+      correlate((period - 1) % 2);
+      same = (act_zero == nxt_zero);
+      for (int k = 0; k < LANES; k++) begin
+        if (act_c1[k] != nxt_c1[k] || act_c2[k] != nxt_c2[k] || act_c3[k] != nxt_c3[k])
+          same = 0;
+        old_c1[k] = act_c1[k];
+        old_c2[k] = act_c2[k];
+        old_c3[k] = act_c3[k];
+        act_c1[k] = nxt_c1[k];
+        act_c2[k] = nxt_c2[k];
+        act_c3[k] = nxt_c3[k];
+      end
+      old_zero = act_zero;
+      act_zero = nxt_zero;
+      if (fig_on && !same) begin
+        commit_watch = 1;
+        commit_watch_end = cyc + 255;
+      end
+    end
+    if (address == 0)
+      usable_acc = 1;
+
+    // out_reg
+    exp_valid = hist_valid[(cyc - 17) % HIST] & hist_valid[(cyc - 16) % HIST] & hist_valid[(cyc - 15) % HIST];
+    exp_data_known = 1;
+    exp_data = model_vector(cyc, 0);
+    if (commit_watch) begin
+      if (model_vector(cyc, 1) != exp_data) begin
+        commit_pending_cyc = cyc;
+        commit_watch = 0;
+      end
+      else if (cyc >= commit_watch_end)
+        commit_watch = 0;
+    end
+
+    // snapshot, update, skew sampling, capture
+    bank[period % 2][address] = exp_data;
+    usable_acc = usable_acc & exp_valid & loop_en;
+    if (address == 32 && j >= 544)
+      lms_update(period - 2);
+    if (address == 64) begin
+      for (int k = 0; k < LANES; k++)
+        snap_skew[k] = skew[k];
+      next_set_from_skews();
+    end
+    capture_edge();
+  endfunction
+
+  function automatic void core_edge(bit rst_edge);
+    int slot;
+    slot = cyc % HIST;
+    if (rst_edge) begin
+      if (!in_reset) begin
+        in_reset = 1;
+        r0_cyc = cyc;
+        reset_from_ns[reset_count % 8] = (reset_count == 0) ? 0.0 : $realtime;
+        reset_to_ns[reset_count % 8] = 1.0e30;
+        reset_count = reset_count + 1;
+      end
+      hist_valid[slot] = 0;
+      hist_data[slot] = '0;
+      core_reset_state();
+      exp_valid = 0;
+      exp_data_known = (cyc >= r0_cyc + 17);
+      if (exp_data_known)
+        exp_data = model_vector(cyc, 0);
+    end
+    else begin
+      if (in_reset) begin
+        in_reset = 0;
+        e0_cyc = cyc;
+        reset_to_ns[(reset_count - 1) % 8] = $realtime;
+      end
+      hist_valid[slot] = adc_valid;
+      hist_data[slot] = adc_valid ? adc_data : '0;
+      loop_edge();
+    end
+  endfunction
+
+  function automatic void passthrough_edge();
+    int slot;
+    slot = cyc % 4;
+    dac_hist_data[slot] = dac_in_data;
+    dac_hist_valid[slot] = dac_in_valid;
+    exp_dac_data = dac_hist_data[(cyc + 2) % 4];
+    exp_dac_valid = dac_hist_valid[(cyc + 2) % 4] & !hist_rst[(cyc + HIST - 2) % HIST]
+                    & !hist_rst[(cyc + HIST - 1) % HIST] & !hist_rst[cyc % HIST];
+  endfunction
+
+  always @(posedge clk) begin
+    bit rst_edge;
+    cyc = cyc + 1;
+    rst_edge = !core_sync2;
+    core_sync2 = core_sync1;
+    core_sync1 = rst_n;
+    hist_rst[cyc % HIST] = rst_edge;
+    passthrough_edge();
+    if (cyc >= 3)
+      core_edge(rst_edge);
+  end
+
+  // OUTPUT CHECKS
+
+  function automatic void check_outputs();
+    if (ddc_valid !== exp_valid)
+      fail($sformatf("ddc_valid is %b, expected %b", ddc_valid, exp_valid));
+    if (exp_data_known && ddc_data !== exp_data) begin
+      for (int k = 0; k < LANES; k++)
+        if (ddc_data[16*k +: 16] !== exp_data[16*k +: 16])
+          fail($sformatf("ddc_data lane %0d is %0d (%h), expected %0d (valid %b)", k,
+                         $signed(ddc_data[16*k +: 16]), ddc_data[16*k +: 16], $signed(exp_data[16*k +: 16]), exp_valid));
+    end
+    if (golden_on && !in_reset && cyc - e0_cyc < golden_cycles) begin
+      logic [16*LANES:0] expected;
+      expected = golden_out[cyc - e0_cyc];
+      if ({ddc_valid, ddc_data} !== expected)
+        fail($sformatf("golden output %0d differs: ddc_valid %b, data %h; golden %b, %h", cyc - e0_cyc,
+                       ddc_valid, ddc_data, expected[16*LANES], expected[16*LANES-1:0]));
+    end
+    if (cyc >= 3 && dac_out_data !== exp_dac_data)
+      fail($sformatf("dac_out_data is %h, expected %h", dac_out_data, exp_dac_data));
+    if (dac_out_valid !== exp_dac_valid)
+      fail($sformatf("dac_out_valid is %b, expected %b", dac_out_valid, exp_dac_valid));
+
+    // figures
+    if (marker_cyc > 0 && latency < 0 && cyc > marker_cyc && ddc_data !== '0)
+      latency = cyc - marker_cyc;
+    if (commit_pending_cyc == cyc) begin
+      if (ddc_data === exp_data) begin
+        if (commit_count > 0 && cyc - commit_prev > commit_gap_max)
+          commit_gap_max = cyc - commit_prev;
+        commit_prev = cyc;
+        commit_count = commit_count + 1;
+      end
+      commit_pending_cyc = -1;
+    end
+    if (fig_on) begin
+      if (!vpc_started && ddc_valid === 1'b1)
+        vpc_started = 1;
+      if (vpc_started) begin
+        vpc_cycles = vpc_cycles + 1;
+        if (ddc_valid === 1'b1)
+          vpc_valid = vpc_valid + 1;
+        else if (debug) $display("DEBUG invalid at E0+%0d", cyc - e0_cyc);
+      end
+    end
+  endfunction
+
+  // STIMULUS
+
+  function automatic logic [12*LANES-1:0] random_vector();
+    logic [12*LANES-1:0] vector;
+    for (int w = 0; w < 12 * LANES / 32; w++)
+      vector[32*w +: 32] = $urandom;
+    return vector;
+  endfunction
+
+  function automatic logic [12*LANES-1:0] tone_vector(int n);
+    logic [12*LANES-1:0] vector;
+    for (int k = 0; k < LANES; k++) begin
+      real t;
+      real value;
+      longint sample;
+      t = 16.0 * n + k + true_skew[k];
+      value = 0.0;
+      for (int i = 0; i < 3; i++)
+        value = value + tone_amp[i] * $sin(tone_omega[i] * t + tone_phase[i]);
+      sample = (value >= 0.0) ? longint'($rtoi(value + 0.5)) : -longint'($rtoi(0.5 - value));
+      if (sample > 2047)
+        sample = 2047;
+      if (sample < -2048)
+        sample = -2048;
+      vector[12*k +: 12] = 12'(sample);
+    end
+    return vector;
+  endfunction
+
+  function automatic bit in_gap(int c);
+    for (int g = 0; g < gap_count; g++)
+      if (c >= gap_from[g] && c <= gap_to[g])
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void drive_inputs();
+    int c;
+    int mode;
+    c = cyc + 1;
+    dac_in_valid = 1'($urandom);
+    for (int w = 0; w < 8; w++)
+      dac_in_data[32*w +: 32] = $urandom;
+
+    adc_valid = 0;
+    adc_data = random_vector();
+    mode = (c >= stim_from_cyc) ? stim_mode : STIM_IDLE;
+    if (c >= random_from && c <= random_to)
+      mode = STIM_RANDOM;
+    case (mode)
+      STIM_TONE: begin
+        adc_valid = 1;
+        adc_data = tone_vector(c);
+      end
+      STIM_RANDOM: begin
+        adc_valid = ($urandom_range(99) < valid_percent);
+      end
+      STIM_CONST: begin
+        adc_valid = 1;
+        adc_data = {LANES{const_sample}};
+      end
+      STIM_GOLDEN: begin
+        // the golden stream starts at E0, which the bench knows in advance
+        int index;
+        index = in_reset ? 0 : c - e0_cyc;
+        if (core_sync2 && index >= 0 && index < golden_cycles) begin
+          adc_valid = golden_in[index][12*LANES];
+          adc_data = golden_in[index][12*LANES-1:0];
+        end
+      end
+      default: ;
+    endcase
+    if (marker_cyc > 0 && c == marker_cyc) begin
+      adc_valid = 1;
+      adc_data = '0;
+      adc_data[12*8 +: 12] = 12'd1000;
+    end
+    if (marker_cyc > 0 && c > marker_cyc && c <= marker_cyc + 4)
+      adc_valid = 0;
+    if (in_gap(c))
+      adc_valid = 0;
+  endfunction
+
+  always @(negedge clk) begin
+    if (cyc >= 3)
+      check_outputs();
+    drive_inputs();
+  end
+
+  // APB DOMAIN
+
+  always @(posedge pclk) begin
+    pcyc = pcyc + 1;
+    last_pclk_rise_ns = $realtime;
+    apb_rst_edge = !apb_sync2;
+    apb_sync2 = apb_sync1;
+    apb_sync1 = presetn;
+    if (apb_rst_edge) begin
+      scratch = 0;
+      apb_in_reset = 1;
+      apb_reset_since_core = 1;
+    end
+    else if (apb_in_reset) begin
+      apb_in_reset = 0;
+      apb_exit_ns = $realtime;
+    end
+    if (pcyc >= 3)
+      apb_known = 1;
+  end
+
+  // protocol outputs, sampled in the middle of every pclk cycle
+  always @(negedge pclk) begin
+    if (apb_known) begin
+      if (!(psel && penable) && pready !== 1'b0)
+        fail($sformatf("pready is %b outside an access phase", pready));
+      if (psel && penable && pready !== 1'b0 && pready !== 1'b1)
+        fail("pready unknown in an access phase");
+      if (!(psel && penable && pready === 1'b1 && !pwrite) && prdata !== 32'h0)
+        fail($sformatf("prdata is %h outside the completing cycle of a read", prdata));
+    end
+  end
+
+  function automatic int addr_kind(logic [11:0] addr);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    if (word == REG_ID || word == REG_SCRATCH || word == REG_STATUS)
+      return KIND_APB;
+    if (word == REG_CTRL || word == REG_STEP || word == REG_LOOP_STATUS || word == REG_CAP_CTRL
+        || word == REG_CAP_ADDR || word == REG_CAP_DATA)
+      return KIND_CORE;
+    if (word >= REG_SKEW && word < REG_SKEW + 12'(4 * LANES))
+      return KIND_CORE;
+    if (word >= REG_CORR && word < REG_CORR + 12'(4 * LANES))
+      return KIND_CORE;
+    return KIND_UNMAPPED;
+  endfunction
+
+  function automatic logic [11:0] skew_addr(int lane);
+    return REG_SKEW + 12'(4 * lane);
+  endfunction
+
+  function automatic logic [11:0] corr_addr(int lane);
+    return REG_CORR + 12'(4 * lane);
+  endfunction
+
+  function automatic bit is_skew(logic [11:0] addr);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    return word >= REG_SKEW && word < REG_SKEW + 12'(4 * LANES);
+  endfunction
+
+  function automatic bit is_corr(logic [11:0] addr);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    return word >= REG_CORR && word < REG_CORR + 12'(4 * LANES);
+  endfunction
+
+  // core reset intervals in time, for the APB side's delayed view of the core reset
+
+  function automatic bit core_reset_during(real from_ns, real to_ns);
+    for (int i = 0; i < 8 && i < reset_count; i++)
+      if (reset_from_ns[i] <= to_ns && reset_to_ns[i] >= from_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit core_reset_throughout(real from_ns, real to_ns);
+    for (int i = 0; i < 8 && i < reset_count; i++)
+      if (reset_from_ns[i] <= from_ns && reset_to_ns[i] >= to_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit core_reset_began(real from_ns, real to_ns);
+    for (int i = 0; i < 8 && i < reset_count; i++)
+      if (reset_from_ns[i] >= from_ns && reset_from_ns[i] <= to_ns)
+        return 1;
+    return 0;
+  endfunction
+
+  // ONE APB TRANSFER
+
+  task automatic apb_align();
+    if ($realtime - last_pclk_rise_ns < 0.999 || $realtime - last_pclk_rise_ns > 1.001 || !pclk) begin
+      @(posedge pclk);
+      #1;
+    end
+  endtask
+
+  task automatic apb_xfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata);
+    bit ready;
+    logic [31:0] data;
+    logic error;
+    apb_align();
+    psel = 1;
+    penable = 0;
+    pwrite = write;
+    paddr = addr;
+    pwdata = write ? wdata : $urandom;
+    x_t0 = cyc;
+    x_t0_ns = $realtime;
+    x_abandoned = 0;
+    x_active = 1;
+    x_waits = 0;
+    ready = 0;
+    data = 0;
+    error = 0;
+    @(posedge pclk);
+    #1;
+    x_setup_ns = $realtime - 1.0;
+    if (!apb_rst_edge) begin
+      penable = 1;
+      forever begin
+        @(negedge pclk);
+        ready = (pready === 1'b1);
+        data = prdata;
+        error = pslverr;
+        @(posedge pclk);
+        #1;
+        if (apb_rst_edge)
+          break;
+        if (ready)
+          break;
+        x_waits = x_waits + 1;
+        if (x_waits > 100)
+          fail($sformatf("APB transfer to %h never completes", addr));
+      end
+    end
+    // the bench's master shares the APB reset and drops the transfer where the block acts in reset
+    if (apb_rst_edge)
+      x_abandoned = 1;
+    x_t1 = cyc;
+    x_t1_ns = $realtime - 1.0;
+    x_rdata = data;
+    x_err = error;
+    x_active = 0;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = 0;
+    pwdata = 0;
+  endtask
+
+  // REGISTER EXPECTATIONS
+
+  function automatic void model_read(logic [11:0] addr, output logic [31:0] value, output logic [31:0] mask);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    value = 0;
+    mask = '1;
+    if (word == REG_ID)
+      value = ID_VALUE;
+    else if (word == REG_SCRATCH)
+      value = scratch;
+    else if (word == REG_CTRL)
+      value = {31'b0, loop_en};
+    else if (word == REG_STEP)
+      value = {27'b0, step};
+    else if (word == REG_LOOP_STATUS) begin
+      value = {15'b0, last_ok, 16'(updates)};
+      if (last_ok_unsure)
+        mask[16] = 0;
+    end
+    else if (word == REG_CAP_ADDR)
+      value = {21'b0, cap_word, cap_vector};
+    else if (is_skew(word))
+      value = 32'(skew[(word - REG_SKEW) / 4]);
+    else if (is_corr(word))
+      value = 32'(corr[(word - REG_CORR) / 4]);
+  endfunction
+
+  // capture state over a landing window [first, last] of core edges
+  function automatic bit capture_surely_busy(int first, int last);
+    return cap_started && first >= cap_wmax + 1 && last <= cap_wmin + 254;
+  endfunction
+
+  function automatic bit capture_surely_idle(int first, int last);
+    return !cap_started || first >= cap_wmax + 258;
+  endfunction
+
+  function automatic void check_cap_ctrl(logic [31:0] value);
+    logic [1:0] expected;
+    logic [1:0] mask;
+    mask = 2'b11;
+    if (!cap_started)
+      expected = 2'b00;
+    else if (capture_surely_busy(x_t0 + 1, x_t1))
+      expected = {cap_done_before, 1'b1};
+    else if (capture_surely_idle(x_t0 + 1, x_t1))
+      expected = 2'b10;
+    else begin
+      expected = 2'b10;
+      mask = cap_done_before ? 2'b10 : 2'b00;
+    end
+    if (value[31:2] !== 0 || (value[1:0] & mask) !== (expected & mask))
+      fail($sformatf("CAP_CTRL reads %h, expected %h (mask %b)", value, expected, mask));
+  endfunction
+
+  function automatic void cap_advance();
+    if (cap_word >= 5) begin
+      cap_word = 0;
+      cap_vector = cap_vector + 1;
+    end
+    else
+      cap_word = cap_word + 1;
+  endfunction
+
+  function automatic void check_cap_data(logic [31:0] value);
+    int left;
+    logic [31:0] first_expected;
+    if (cap_word >= 6) begin
+      if (value !== 0)
+        fail($sformatf("CAP_DATA word %0d of vector %0d reads %h, expected 0", cap_word, cap_vector, value));
+    end
+    else begin
+      left = 0;
+      first_expected = 'x;
+      for (int o = 0; o < cap_span; o++) begin
+        if (cap_cand[o]) begin
+          logic [31:0] expected;
+          expected = cap_buf[o + cap_vector][32*cap_word +: 32];
+          if (first_expected === 'x)
+            first_expected = expected;
+          if (expected !== value)
+            cap_cand[o] = 0;
+          else
+            left = left + 1;
+        end
+      end
+      if (left == 0)
+        fail($sformatf("CAP_DATA word %0d of vector %0d reads %h, expected %h (no capture start in edges %0d..%0d fits)",
+                       cap_word, cap_vector, value, first_expected, cap_wmin, cap_wmax));
+    end
+    cap_advance();
+  endfunction
+
+  // decision edges that a core write must not straddle, so that the model can place it
+  function automatic bit updated_at(int c);
+    for (int i = 0; i < 8; i++)
+      if (update_ring[i] == c)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit write_window_clean(logic [11:0] addr, int first, int last);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    for (int c = first - 2; c <= last + 3; c++) begin
+      int j;
+      j = c - e0_cyc;
+      if (j < 0)
+        continue;
+      if (is_skew(word) && (j % 256 == 64 || updated_at(c)))
+        return 0;
+      if (word == REG_CTRL && j % 256 == 0)
+        return 0;
+      if (word == REG_STEP && j % 256 == 32 && j >= 544 && updated_at(c))
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void model_write(logic [11:0] addr, logic [31:0] data, int first, int last);
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    if (word == REG_CTRL)
+      loop_en = data[0];
+    else if (word == REG_STEP)
+      step = data[4:0];
+    else if (word == REG_CAP_ADDR) begin
+      cap_vector = data[7:0];
+      cap_word = data[10:8];
+    end
+    else if (is_skew(word))
+      skew[(word - REG_SKEW) / 4] = longint'($signed(data[15:0]));
+    else if (word == REG_CAP_CTRL && data[0]) begin
+      if (capture_surely_busy(first, last))
+        arms_ignored = arms_ignored + 1;
+      else if (capture_surely_idle(first, last)) begin
+        if (last - first + 1 > CAP_SPAN_MAX)
+          fail("capture arm took too long to place");
+        cap_done_before = cap_done_flag;
+        cap_started = 1;
+        cap_busy = 1;
+        cap_wmin = first;
+        cap_wmax = last;
+        cap_span = last - first + 1;
+      end
+      else
+        fail("bench schedule: capture armed near the end of a running capture");
+    end
+  endfunction
+
+  // ACCESS WITH CHECKS
+
+  task automatic access(input bit write, input logic [11:0] addr, input logic [31:0] wdata, output logic [31:0] rdata);
+    int kind;
+    bit gap_ok;
+    logic [31:0] pre_value;
+    logic [31:0] pre_mask;
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    kind = addr_kind(addr);
+    apb_align();
+    model_read(addr, pre_value, pre_mask);
+    gap_ok = ($realtime - last_core_end_ns >= 40.0) && !apb_reset_since_core;
+    apb_xfer(write, addr, wdata);
+    rdata = x_rdata;
+    if (x_abandoned) begin
+      if (kind == KIND_CORE) begin
+        last_core_end_ns = $realtime;
+        apb_reset_since_core = 1;
+      end
+      return;
+    end
+    if (x_err !== 1'b0 && x_err !== 1'b1)
+      fail($sformatf("pslverr unknown on completion (address %h)", addr));
+    if (kind == KIND_UNMAPPED) begin
+      if (x_err !== 1'b1)
+        fail($sformatf("unmapped address %h completes without pslverr", addr));
+      if (x_rdata !== 0)
+        fail($sformatf("unmapped address %h returns %h", addr, x_rdata));
+      if (x_waits != 0)
+        fail($sformatf("unmapped address %h takes %0d wait states", addr, x_waits));
+    end
+    else if (kind == KIND_APB) begin
+      if (x_err !== 1'b0)
+        fail($sformatf("APB-domain register %h completes with pslverr", addr));
+      if (x_waits != 0)
+        fail($sformatf("APB-domain register %h takes %0d wait states", addr, x_waits));
+      if (!write) begin
+        logic [31:0] expected;
+        logic [31:0] mask;
+        model_read(addr, expected, mask);
+        if (word == REG_STATUS) begin
+          bit seen;
+          seen = core_reset_throughout(x_setup_ns - 35.0, x_t1_ns);
+          expected = {31'b0, seen};
+          if (!seen && core_reset_during(x_setup_ns - 35.0, x_t1_ns))
+            mask[0] = 0;
+          if (x_setup_ns - apb_exit_ns < 40.0)
+            mask[0] = 0;
+        end
+        if ((x_rdata & mask) !== (expected & mask))
+          fail($sformatf("register %h reads %h, expected %h", addr, x_rdata, expected));
+      end
+      else if (word == REG_SCRATCH)
+        scratch = wdata;
+    end
+    else
+      core_result(write, addr, wdata, pre_value, pre_mask, gap_ok);
+  endtask
+
+  task automatic check_read_value(logic [11:0] addr, logic [31:0] pre_value, logic [31:0] pre_mask, bit post_only);
+    logic [11:0] word;
+    logic [31:0] post_value;
+    logic [31:0] post_mask;
+    logic [31:0] mask;
+    word = {addr[11:2], 2'b00};
+    if (word == REG_CAP_CTRL)
+      check_cap_ctrl(x_rdata);
+    else if (word == REG_CAP_DATA)
+      check_cap_data(x_rdata);
+    else begin
+      model_read(addr, post_value, post_mask);
+      mask = pre_mask & post_mask;
+      if (post_only) begin
+        if ((x_rdata & mask) !== (post_value & mask))
+          fail($sformatf("register %h reads %h, expected %h", addr, x_rdata, post_value));
+      end
+      else begin
+        if ((x_rdata & mask) !== (pre_value & mask) && (x_rdata & mask) !== (post_value & mask))
+          fail($sformatf("register %h reads %h, expected %h", addr, x_rdata, post_value));
+        if ((pre_value & mask) !== (post_value & mask))
+          ambiguous_reads = ambiguous_reads + 1;
+      end
+    end
+  endtask
+
+  task automatic core_result(bit write, logic [11:0] addr, logic [31:0] wdata, logic [31:0] pre_value,
+                             logic [31:0] pre_mask, bit gap_ok);
+    logic [11:0] word;
+    bit near_reset;
+    word = {addr[11:2], 2'b00};
+    near_reset = core_reset_during(x_setup_ns - 45.0, x_t1_ns);
+    last_core_end_ns = $realtime;
+    apb_reset_since_core = 0;
+    if (debug) $display("DEBUG access %h write %b waits %0d span %0d gap_ok %b at E0+%0d", addr, write, x_waits, x_t1 - x_t0, gap_ok, x_t0 - e0_cyc);
+    if (!near_reset) begin
+      bit expect_error;
+      expect_error = 0;
+      if (word == REG_CAP_DATA && !write) begin
+        if (capture_surely_busy(x_t0 + 1, x_t1))
+          expect_error = 1;
+        else if (!capture_surely_idle(x_t0 + 1, x_t1))
+          fail("bench schedule: CAP_DATA read while the capture state is uncertain");
+        else if (!cap_have_data)
+          fail("bench schedule: CAP_DATA read with no capture taken");
+      end
+      if (x_err !== expect_error)
+        fail($sformatf("%s of %h completes with pslverr = %b", write ? "write" : "read", addr, x_err));
+      if (x_err && x_rdata !== 0)
+        fail($sformatf("read of %h with pslverr returns %h", addr, x_rdata));
+      if (gap_ok && x_waits > 8)
+        fail($sformatf("access to %h takes %0d wait states", addr, x_waits));
+      if (x_waits > 40)
+        fail($sformatf("access to %h takes %0d wait states", addr, x_waits));
+      if (gap_ok && x_waits > core_waits_max)
+        begin core_waits_max = x_waits; if (debug) $display("DEBUG max now %0d", core_waits_max); end
+      if (x_t1 - x_t0 > core_span_max)
+        core_span_max = x_t1 - x_t0;
+      if (expect_error)
+        return;
+      if (write) begin
+        if (!write_window_clean(addr, x_t0, x_t1))
+          fail($sformatf("bench schedule: write of %h straddles a decision edge (edges E0 + %0d to %0d)",
+                         addr, x_t0 - e0_cyc, x_t1 - e0_cyc));
+        model_write(addr, wdata, x_t0 + 1, x_t1);
+      end
+      else
+        check_read_value(addr, pre_value, pre_mask, 0);
+    end
+    else begin
+      bit required;
+      bit cut;
+      bit began_in_reset;
+      class_b_count = class_b_count + 1;
+      required = core_reset_throughout(x_setup_ns - 20.0, x_setup_ns);
+      cut = core_reset_began(x_t0_ns, x_t1_ns);
+      began_in_reset = core_reset_during(x_t0_ns, x_t0_ns);
+      if (x_err === 1'b1) begin
+        if (x_rdata !== 0)
+          fail($sformatf("read of %h with pslverr returns %h", addr, x_rdata));
+      end
+      else begin
+        if (required)
+          fail($sformatf("%s of %h during core reset completes without pslverr", write ? "write" : "read", addr));
+        if (cut) begin
+          // acknowledged before the reset: a write was carried out and then cleared
+          if (!write && word != REG_CAP_DATA && word != REG_CAP_CTRL && (x_rdata & pre_mask) !== (pre_value & pre_mask))
+            fail($sformatf("read of %h cut by a core reset returns %h, expected %h", addr, x_rdata, pre_value));
+        end
+        else if (write) begin
+          if (!write_window_clean(addr, x_t0, x_t1))
+            fail($sformatf("bench schedule: write of %h straddles a decision edge", addr));
+          model_write(addr, wdata, x_t0 + 1, x_t1);
+        end
+        else if (word != REG_CAP_DATA && word != REG_CAP_CTRL)
+          check_read_value(addr, pre_value, pre_mask, began_in_reset);
+      end
+    end
+  endtask
+
+  task automatic wr(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] ignored;
+    access(1, addr, data, ignored);
+  endtask
+
+  task automatic rd(input logic [11:0] addr);
+    logic [31:0] ignored;
+    access(0, addr, 0, ignored);
+  endtask
+
+  task automatic rd_value(input logic [11:0] addr, output logic [31:0] value);
+    access(0, addr, 0, value);
+  endtask
+
+  // WAITING
+
+  function automatic int jnow();
+    return cyc - e0_cyc;
+  endfunction
+
+  task automatic wait_j(int target);
+    while (in_reset || cyc - e0_cyc < target)
+      @(negedge clk);
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic wait_ns(real delay);
+    #(delay);
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic wait_running();
+    while (in_reset || apb_in_reset)
+      @(negedge clk);
+    @(posedge pclk);
+    #1;
+  endtask
+
+  // start a core write only where its landing window cannot reach a decision edge
+  task automatic wait_slot(logic [11:0] addr);
+    int low;
+    int high;
+    logic [11:0] word;
+    word = {addr[11:2], 2'b00};
+    if (is_skew(word)) begin
+      low = 68;
+      high = 150;
+    end
+    else if (word == REG_CTRL) begin
+      low = 8;
+      high = 130;
+    end
+    else if (word == REG_STEP) begin
+      low = 40;
+      high = 160;
+    end
+    else
+      return;
+    forever begin
+      if (!in_reset && (cyc - e0_cyc) % 256 >= low && (cyc - e0_cyc) % 256 <= high)
+        break;
+      @(negedge clk);
+    end
+    @(posedge pclk);
+    #1;
+  endtask
+
+  task automatic wr_safe(input logic [11:0] addr, input logic [31:0] data);
+    wait_slot(addr);
+    wr(addr, data);
+  endtask
+
+  // RESETS
+
+  // rst_n changes at falling clk edges, so E0 and R0 are exact
+  task automatic core_reset_pulse(int length);
+    @(negedge clk);
+    rst_n = 0;
+    repeat (length) @(negedge clk);
+    rst_n = 1;
+  endtask
+
+  task automatic apb_reset_pulse(int length);
+    @(negedge pclk);
+    presetn = 0;
+    repeat (length) @(negedge pclk);
+    presetn = 1;
+  endtask
+
+  // a falling clk edge at least 1 ns from any rising pclk edge
+  task automatic negedge_clear_of_pclk();
+    forever begin
+      real phase;
+      @(negedge clk);
+      phase = $realtime - last_pclk_rise_ns;
+      if (phase >= 1.0 && phase <= 9.0)
+        break;
+    end
+  endtask
+
+  task automatic both_reset_pulse(int length);
+    negedge_clear_of_pclk();
+    rst_n = 0;
+    presetn = 0;
+    repeat (length - 1) @(negedge clk);
+    negedge_clear_of_pclk();
+    rst_n = 1;
+    presetn = 1;
+  endtask
+
+  task automatic wait_apb_exit();
+    forever begin
+      @(posedge pclk);
+      #1;
+      if (presetn === 1'b1 && !apb_in_reset)
+        break;
+    end
+  endtask
+
+  task automatic start_up();
+    fork
+      begin
+        repeat (6) @(negedge pclk);
+        presetn = 1;
+      end
+      begin
+        repeat (80) @(negedge clk);
+        rst_n = 1;
+      end
+    join
+    wait_running();
+  endtask
+
+  // check every register that a reset may touch against the model
+  task automatic check_registers();
+    rd(REG_ID);
+    rd(REG_SCRATCH);
+    rd(REG_CTRL);
+    rd(REG_STEP);
+    rd(REG_LOOP_STATUS);
+    rd(REG_CAP_ADDR);
+    rd(REG_STATUS);
+  endtask
+
+  // TESTS
+
+  task automatic run_workload();
+    watchdog_ns = 8000.0;
+    stim_mode = STIM_TONE;
+    start_up();
+    stim_from_cyc = e0_cyc + 105;
+    marker_cyc = e0_cyc + 100;
+    fig_on = 1;
+
+    wr(REG_STEP, 10);
+    wr_safe(REG_CTRL, 1);
+    rd(REG_CTRL);
+    rd(REG_STEP);
+    for (int p = 4; p < 20; p++) begin
+      wait_j(256 * p + 70);
+      rd(skew_addr(p - 4));
+      rd(corr_addr(p - 4));
+    end
+    wait_j(256 * 20 + 70);
+    rd(REG_LOOP_STATUS);
+
+    if (updates < 12)
+      fail($sformatf("workload applied only %0d updates", updates));
+    if (latency < 0)
+      fail("the marker vector never reached ddc_data");
+    if (commit_count < 2)
+      fail($sformatf("only %0d commits observed", commit_count));
+    $display("FIGURE latency_cycles %0d", latency);
+    $display("FIGURE skew_update_cycles %0d", commit_gap_max);
+    $display("FIGURE vectors_per_cycle %0.3f", real'(vpc_valid) / real'(vpc_cycles));
+    $display("workload: %0d updates, %0d commits observed, final skews %0d %0d %0d %0d", updates, commit_count,
+             skew[0], skew[1], skew[2], skew[3]);
+  endtask
+
+  task automatic run_golden();
+    int lanes;
+    int first_edge;
+    int last_edge;
+    int loop_edge_cfg;
+    int step_cfg;
+    int periods;
+    int base;
+    watchdog_ns = 4000.0;
+    $readmemh("tests/cases/golden_in.hex", golden_in);
+    $readmemh("tests/cases/golden_out.hex", golden_out);
+    $readmemh("tests/cases/golden_cfg.hex", golden_cfg);
+    golden_cycles = golden_cfg[0];
+    lanes = golden_cfg[1];
+    first_edge = golden_cfg[2];
+    last_edge = golden_cfg[3];
+    loop_edge_cfg = golden_cfg[4];
+    step_cfg = golden_cfg[5];
+    periods = golden_cfg[6 + LANES];
+    if (golden_cycles < 256 || golden_cycles > 3000 || lanes != LANES)
+      fail($sformatf("golden configuration unreadable (cycles %0d, lanes %0d)", golden_cycles, lanes));
+    if ($isunknown(golden_in[golden_cycles - 1]) || $isunknown(golden_out[golden_cycles - 1]))
+      fail("golden stream files are shorter than their configuration says");
+    stim_mode = STIM_GOLDEN;
+    golden_on = 1;
+    start_up();
+
+    wr(REG_STEP, step_cfg);
+    wait_j(first_edge);
+    for (int k = 0; k < LANES; k++)
+      if (golden_cfg[6 + k] != 0) begin
+        if (jnow() + core_span_max + 4 > last_edge)
+          fail($sformatf("golden: the override of SKEW[%0d] cannot be performed by E0 + %0d (one core write takes about %0d clk cycles)",
+                         k, last_edge, core_span_max));
+        wr(skew_addr(k), golden_cfg[6 + k]);
+        if (x_t1 - e0_cyc > last_edge)
+          fail($sformatf("golden: the SKEW[%0d] override lands after E0 + %0d, later than the case allows", k, last_edge));
+      end
+    if (loop_edge_cfg != 32'hFFFF_FFFF) begin
+      // any landing inside the period before loop_edge gives the same usable banks
+      wait_j(loop_edge_cfg - 256 + 8);
+      wr(REG_CTRL, 1);
+      if (x_t1 - e0_cyc > loop_edge_cfg - 4)
+        fail("golden: LOOP_EN lands too late");
+    end
+
+    // recorded loop state, read where it is stable
+    base = 7 + LANES;
+    for (int p = 1; p < periods && 256 * p + 300 < golden_cycles; p++) begin
+      int record;
+      record = base + p * (2 * LANES + 2);
+      wait_j(256 * p + 80);
+      for (int k = 0; k < 2; k++) begin
+        int lane;
+        logic [31:0] value;
+        lane = (3 * p + 5 * k) % LANES;
+        rd_value(skew_addr(lane), value);
+        if (value !== golden_cfg[record + lane])
+          fail($sformatf("golden: SKEW[%0d] in period %0d reads %h, case says %h", lane, p, value, golden_cfg[record + lane]));
+      end
+      begin
+        logic [31:0] value;
+        int lane;
+        lane = p % LANES;
+        rd_value(corr_addr(lane), value);
+        if (value !== golden_cfg[record + LANES + lane])
+          fail($sformatf("golden: CORR[%0d] in period %0d reads %h, case says %h", lane, p, value, golden_cfg[record + LANES + lane]));
+        rd_value(REG_LOOP_STATUS, value);
+        if (value[15:0] !== golden_cfg[record + 2 * LANES][15:0])
+          fail($sformatf("golden: UPDATES in period %0d reads %0d, case says %0d", p, value[15:0], golden_cfg[record + 2 * LANES]));
+      end
+    end
+    wait_j(golden_cycles);
+    golden_on = 0;
+    $display("golden: %0d cycles compared, %0d updates", golden_cycles, updates);
+  endtask
+
+  task automatic run_reset_core();
+    watchdog_ns = 6000.0;
+    stim_mode = STIM_RANDOM;
+    valid_percent = 90;
+    start_up();
+
+    wr(REG_SCRATCH, 32'hA5A5_1234);
+    wr(REG_STEP, 9);
+    wr_safe(REG_CTRL, 1);
+    wr_safe(skew_addr(2), 1234);
+    wr_safe(skew_addr(7), -500);
+    wr(REG_CAP_ADDR, 32'h123);
+    wr(REG_CAP_CTRL, 1);
+    wait_cycles(400);
+    rd(REG_CAP_CTRL);
+    rd(skew_addr(2));
+
+    // minimum core reset, then an access in the first pclk cycle after rst_n rises
+    wait_j(256 * 4 + 100);
+    core_reset_pulse(64);
+    @(posedge pclk);
+    #1;
+    wr(REG_CAP_ADDR, 32'h0AB);
+    rd(REG_STEP);
+    wait_ns(60.0);
+    check_registers();
+    rd(REG_CAP_CTRL);
+    rd(skew_addr(2));
+    rd(skew_addr(7));
+    rd(corr_addr(0));
+
+    // the schedule restarts at the new E0
+    wr_safe(skew_addr(5), 2000);
+    wr_safe(skew_addr(6), -1500);
+    wait_j(256 * 3 + 100);
+
+    // a longer reset with accesses inside it
+    fork
+      core_reset_pulse(160);
+      begin
+        while (!in_reset)
+          @(negedge clk);
+        while ($realtime < reset_from_ns[(reset_count - 1) % 8] + 25.0)
+          @(posedge pclk);
+        #1;
+        wr(skew_addr(5), 77);
+        rd(REG_STATUS);
+        rd(REG_CTRL);
+      end
+    join
+    wait_running();
+    wait_ns(60.0);
+    rd(skew_addr(5));
+    rd(REG_STATUS);
+    wr_safe(skew_addr(1), 900);
+    wait_j(256 * 2 + 150);
+  endtask
+
+  task automatic run_reset_apb();
+    watchdog_ns = 4000.0;
+    stim_mode = STIM_TONE;
+    start_up();
+
+    wr(REG_SCRATCH, 32'h1234_5678);
+    wr(REG_STEP, 11);
+    wr_safe(REG_CTRL, 1);
+    wr_safe(skew_addr(5), 300);
+    wr(REG_CAP_ADDR, 32'h2AA);
+
+    // minimum APB reset, then an access in the first cycle after the APB side leaves reset
+    wait_j(256 * 4 + 100);
+    apb_reset_pulse(4);
+    wait_apb_exit();
+    rd(skew_addr(5));
+    rd(REG_SCRATCH);
+    check_registers();
+    rd(REG_CAP_CTRL);
+    wr(REG_SCRATCH, 32'hCAFE_0001);
+    rd(REG_SCRATCH);
+    wait_j(256 * 6 + 80);
+    rd(skew_addr(5));
+    rd(corr_addr(5));
+    rd(REG_LOOP_STATUS);
+    wait_j(256 * 6 + 200);
+  endtask
+
+  task automatic random_resets(int rounds);
+    for (int n = 0; n < rounds; n++) begin
+      int kind;
+      int lane;
+      kind = $urandom_range(2);
+      lane = $urandom_range(LANES - 1);
+      wr_safe(REG_CTRL, 1);
+      wr_safe(skew_addr(lane), $urandom_range(4000) - 2000);
+      wr(REG_SCRATCH, $urandom);
+      wr(REG_STEP, $urandom_range(8, 14));
+      repeat ($urandom_range(50, 500)) @(negedge clk);
+      if (kind == 0)
+        core_reset_pulse($urandom_range(64, 120));
+      else if (kind == 1)
+        apb_reset_pulse($urandom_range(4, 9));
+      else
+        both_reset_pulse($urandom_range(64, 120));
+      wait_running();
+      wait_ns(60.0);
+      check_registers();
+      rd(skew_addr(lane));
+    end
+  endtask
+
+  task automatic run_reset_both();
+    watchdog_ns = 8000.0;
+    stim_mode = STIM_TONE;
+    start_up();
+
+    wr(REG_SCRATCH, 32'h0BAD_F00D);
+    wr(REG_STEP, 10);
+    wr_safe(REG_CTRL, 1);
+    wr_safe(skew_addr(4), 777);
+    wr(REG_CAP_ADDR, 32'h155);
+
+    // both resets at minimum length, an access in the first cycle after
+    wait_j(256 * 3 + 100);
+    both_reset_pulse(64);
+    wait_apb_exit();
+    rd(REG_CAP_ADDR);
+    wait_ns(60.0);
+    check_registers();
+    rd(skew_addr(4));
+
+    random_resets(4);
+    wait_cycles(300);
+  endtask
+
+  task automatic run_apb_cut();
+    int cycles;
+    int cut_error [2];
+    int cut_done [2];
+    watchdog_ns = 20000.0;
+    stim_mode = STIM_RANDOM;
+    valid_percent = 85;
+    start_up();
+
+    // transfer length in pclk cycles, setup included
+    wait_ns(50.0);
+    wr(REG_CAP_ADDR, 32'h011);
+    cycles = x_waits + 2;
+    rd(REG_CAP_ADDR);
+    if (x_waits + 2 > cycles)
+      cycles = x_waits + 2;
+
+    // core reset starting in each pclk cycle of a write, then of a read
+    cut_error[0] = 0;
+    cut_error[1] = 0;
+    for (int read = 0; read < 2; read++)
+      for (int i = 0; i <= cycles; i++) begin
+        logic [31:0] result;
+        wait_ns(60.0);
+        wr(REG_CAP_ADDR, 32'h100 + 8 * i + read);
+        wait_ns(20.0);
+        fork
+          access(!read, REG_CAP_ADDR, 32'h400 + i, result);
+          begin
+            while (!x_active)
+              #0.1;
+            #(x_t0_ns + 10.0 * i + 4.0 - $realtime);
+            core_reset_pulse(64);
+          end
+        join
+        if (x_err === 1'b1)
+          cut_error[read] = cut_error[read] + 1;
+        wait_running();
+        wait_ns(300.0);
+        rd(REG_CAP_ADDR);
+      end
+    $display("apb_cut: core reset in each of %0d cycles: write ends with pslverr %0d times, read %0d times",
+             cycles + 1, cut_error[0], cut_error[1]);
+
+    // APB reset starting in each pclk cycle of a write, then of a read
+    cut_done[0] = 0;
+    cut_done[1] = 0;
+    for (int read = 0; read < 2; read++)
+      for (int i = 0; i <= cycles; i++) begin
+        logic [31:0] result;
+        logic [31:0] prior;
+        logic [31:0] later;
+        wait_ns(60.0);
+        wr(REG_SCRATCH, 32'h5A00_0000 + i);
+        prior = 32'h200 + 8 * i + read;
+        later = 32'h300 + i;
+        wr(REG_CAP_ADDR, prior);
+        wait_ns(20.0);
+        fork
+          access(!read, REG_CAP_ADDR, later, result);
+          begin
+            while (!x_active)
+              #0.1;
+            #(x_t0_ns + 10.0 * i + 4.0 - $realtime);
+            presetn = 0;
+            repeat (4) @(negedge pclk);
+            presetn = 1;
+          end
+        join
+        if (!x_abandoned)
+          cut_done[read] = cut_done[read] + 1;
+        wait_apb_exit();
+        if (x_abandoned && !read) begin
+          // the abandoned write may or may not have been performed
+          logic [31:0] value;
+          rd_value_raw(REG_CAP_ADDR, value);
+          if (value !== prior && value !== later)
+            fail($sformatf("CAP_ADDR reads %h after an abandoned write, expected %h or %h", value, prior, later));
+          cap_vector = value[7:0];
+          cap_word = value[10:8];
+        end
+        rd(REG_CAP_ADDR);
+        rd(REG_SCRATCH);
+      end
+    $display("apb_cut: APB reset in each of %0d cycles: write completed %0d times, read %0d times",
+             cycles + 1, cut_done[0], cut_done[1]);
+    wr(REG_CAP_ADDR, 32'h7FF);
+    rd(REG_CAP_ADDR);
+  endtask
+
+  // a read whose value the caller judges
+  task automatic rd_value_raw(input logic [11:0] addr, output logic [31:0] value);
+    apb_xfer(0, addr, 0);
+    value = x_rdata;
+    if (x_abandoned || x_err !== 1'b0)
+      fail($sformatf("read of %h fails (pslverr %b)", addr, x_err));
+    last_core_end_ns = $realtime;
+    apb_reset_since_core = 0;
+  endtask
+
+  task automatic run_stream();
+    int start;
+    watchdog_ns = 3000.0;
+    stim_mode = STIM_TONE;
+    stim_from_cyc = 1 << 30;
+    valid_percent = 60;
+    start_up();
+
+    wr_safe(skew_addr(0), 2500);
+    wr_safe(skew_addr(7), -3000);
+    wr_safe(skew_addr(8), 1800);
+    wr_safe(skew_addr(15), -2200);
+
+    // start the stream with gaps of several shapes
+    wait_j(256 * 2 + 20);
+    start = cyc + 20;
+    gap_from[0] = start + 100;  gap_to[0] = start + 100;
+    gap_from[1] = start + 200;  gap_to[1] = start + 201;
+    gap_from[2] = start + 300;  gap_to[2] = start + 360;
+    gap_from[3] = start + 400;  gap_to[3] = start + 419;
+    gap_from[4] = start + 421;  gap_to[4] = start + 440;
+    gap_count = 5;
+    for (int i = 0; i < 10; i++) begin
+      gap_from[5 + i] = start + 500 + 4 * i;
+      gap_to[5 + i] = start + 500 + 4 * i + 1 + (i % 2);
+    end
+    gap_count = 15;
+    random_from = start + 600;
+    random_to = start + 800;
+    stim_from_cyc = start;
+    wait_cycles(start + 900 - cyc);
+    rd(skew_addr(7));
+  endtask
+
+  task automatic run_clipped();
+    int on_period;
+    watchdog_ns = 5000.0;
+    stim_mode = STIM_CONST;
+    const_sample = 12'h800;
+    start_up();
+
+    wr_safe(skew_addr(0), 2500);
+    wr_safe(skew_addr(3), -1800);
+    wr_safe(skew_addr(8), 3100);
+    wr_safe(skew_addr(15), -2900);
+    wr_safe(REG_CTRL, 1);
+    on_period = (x_t1 - e0_cyc) / 256;
+
+    // bank on_period + 1 holds negative full scale only; read its correlations after the update
+    wait_j(256 * (on_period + 3) + 80);
+    rd(corr_addr(0));
+    rd(corr_addr(7));
+    rd(corr_addr(15));
+    rd(REG_LOOP_STATUS);
+    if (corr[0] != 255 * 32768)
+      $display("clipped: CORR[0] is %0d", corr[0]);
+
+    // then a full-scale tone with STEP = 0 drives the skews into saturation
+    stim_from_cyc = e0_cyc + 256 * (on_period + 3);
+    stim_mode = STIM_TONE;
+    tone_amp[0] = 1300.0;
+    tone_amp[1] = 700.0;
+    tone_amp[2] = 47.0;
+    wr_safe(REG_STEP, 0);
+    wait_j(256 * (on_period + 7) + 80);
+    for (int k = 0; k < 4; k++)
+      rd(skew_addr(k));
+    rd(REG_LOOP_STATUS);
+    $display("clipped: skews %0d %0d %0d %0d, CORR[0] %0d", skew[0], skew[1], skew[2], skew[3], corr[0]);
+    wait_j(256 * (on_period + 8) + 20);
+  endtask
+
+  task automatic run_gates();
+    int gap;
+    watchdog_ns = 6000.0;
+    stim_mode = STIM_TONE;
+    start_up();
+
+    // run the loop and a capture so that their state is far from reset values
+    wr(REG_STEP, 10);
+    wr_safe(REG_CTRL, 1);
+    wr(REG_CAP_CTRL, 1);
+    wait_cycles(400);
+    wr(REG_CAP_ADDR, 32'h003);
+    rd(REG_CAP_DATA);
+    rd(REG_CAP_DATA);
+
+    // a gap makes bank 4 unusable, so clearing LOOP_EN in period 5 leaves nothing undecided
+    gap = e0_cyc + 256 * 4 + 100;
+    gap_from[0] = gap;
+    gap_to[0] = gap;
+    gap_count = 1;
+    wait_j(256 * 5 + 90);
+    wr(REG_CTRL, 0);
+    rd(REG_LOOP_STATUS);
+
+    // every gate closed for a whole period, then the core reset
+    wait_j(256 * 6 + 150);
+    core_reset_pulse(64);
+    wait_running();
+    wait_ns(50.0);
+
+    // loop on in period 0: bank 1 is the first usable one, its update lands at E0 + 800
+    wr_safe(REG_CTRL, 1);
+    rd(REG_LOOP_STATUS);
+    rd(REG_CAP_CTRL);
+    rd(skew_addr(0));
+    wait_j(256 * 3 + 80);
+    rd(REG_LOOP_STATUS);
+    rd(skew_addr(1));
+    wait_j(256 * 4 + 80);
+    rd(REG_LOOP_STATUS);
+    wait_j(256 * 5 + 80);
+    rd(REG_LOOP_STATUS);
+    rd(skew_addr(2));
+    if (updates != 3)
+      fail($sformatf("gates: %0d updates after the reset, the schedule gives 3", updates));
+    wait_j(256 * 5 + 200);
+  endtask
+
+  task automatic run_capture();
+    int first_min;
+    watchdog_ns = 150000.0;
+    stim_mode = STIM_RANDOM;
+    valid_percent = 80;
+    start_up();
+
+    rd(REG_CAP_CTRL);
+    wr(REG_CAP_CTRL, 1);
+    first_min = cap_wmin;
+    rd(REG_CAP_CTRL);
+    rd(REG_CAP_DATA);
+    rd(REG_CAP_ADDR);
+    wr(REG_CAP_ADDR, 32'h005);
+    rd(REG_CAP_ADDR);
+
+    // an arm while busy is ignored
+    while (cyc < first_min + 150)
+      @(negedge clk);
+    wr(REG_CAP_CTRL, 1);
+    if (arms_ignored != 1)
+      fail("bench schedule: second arm not placed inside the running capture");
+    while (cyc < cap_wmax + 262)
+      @(negedge clk);
+    rd(REG_CAP_CTRL);
+
+    // full readback with auto-advance and wrap
+    stim_mode = STIM_IDLE;
+    wr(REG_CAP_ADDR, 0);
+    for (int i = 0; i < 256 * 6; i++)
+      rd(REG_CAP_DATA);
+    rd(REG_CAP_ADDR);
+
+    // words 6 and 7, the last vector
+    wr(REG_CAP_ADDR, {21'b0, 3'd6, 8'd17});
+    rd(REG_CAP_DATA);
+    rd(REG_CAP_ADDR);
+    wr(REG_CAP_ADDR, {21'b0, 3'd7, 8'd255});
+    rd(REG_CAP_DATA);
+    rd(REG_CAP_ADDR);
+    wr(REG_CAP_ADDR, {21'b0, 3'd5, 8'd255});
+    rd(REG_CAP_DATA);
+    rd(REG_CAP_ADDR);
+    wr(REG_CAP_ADDR, {21'b0, 3'd2, 8'd128});
+    rd(REG_CAP_DATA);
+    rd(REG_CAP_DATA);
+
+    // read-only registers ignore writes, CAP_DATA does not advance on a write
+    wr(REG_ID, 32'h0);
+    wr(REG_STATUS, 32'hFFFF_FFFF);
+    wr(REG_LOOP_STATUS, 32'hFFFF_FFFF);
+    wr(REG_CAP_DATA, 32'h1234_5678);
+    wr(corr_addr(0), 32'h0155_5555);
+    wr(corr_addr(LANES - 1), 32'h00AA_AAAA);
+    rd(REG_ID);
+    rd(REG_LOOP_STATUS);
+    rd(REG_CAP_ADDR);
+    rd(REG_CAP_DATA);
+    rd(corr_addr(0));
+    rd(corr_addr(LANES - 1));
+
+    // unused bits and ignored address bits
+    wr(REG_CTRL, 32'hFFFF_FFFE);
+    rd(REG_CTRL);
+    wr(REG_STEP, 32'hFFFF_FFFF);
+    rd(REG_STEP);
+    wr(REG_STEP, 32'h0000_000C);
+    wr(REG_CAP_ADDR, 32'hFFFF_FFFF);
+    rd(REG_CAP_ADDR);
+    wr_safe(skew_addr(LANES - 1), 32'h0001_8001);
+    rd(skew_addr(LANES - 1));
+    wr(REG_CAP_CTRL, 32'hFFFF_FFFE);
+    rd(REG_CAP_CTRL);
+    wr(REG_SCRATCH | 12'h003, 32'hDEAD_BEEF);
+    rd(REG_SCRATCH | 12'h002);
+    rd(REG_SCRATCH);
+
+    // unmapped addresses and the ends of the lane-dependent ranges
+    rd(12'h00C);
+    wr(12'h00C, 32'h1);
+    rd(12'h01C);
+    rd(12'h02C);
+    wr(12'h02C, 32'h1);
+    rd(12'h030);
+    rd(12'h03C);
+    wr(12'h03C, 32'h1);
+    rd(REG_CORR + 12'(4 * LANES));
+    wr(REG_CORR + 12'(4 * LANES), 32'h1);
+    rd(12'h0FC);
+    rd(12'h100);
+    rd(12'h800);
+    rd(12'hFFC);
+    wr(12'hFFC, 32'hFFFF_FFFF);
+    rd(skew_addr(LANES - 1));
+    rd(corr_addr(LANES - 1));
+    rd(REG_SCRATCH);
+    rd(REG_CAP_ADDR);
+    rd(REG_CAP_CTRL);
+  endtask
+
+  // an override aimed at an update edge: before it the update adds to it, at or after it the override stands
+  task automatic skew_collision(int lane, longint value, int period);
+    logic [31:0] result;
+    longint before_update;
+    int target;
+    target = 256 * period + 60 - core_span_max - 14;
+    if (target >= 256 * period + 32)
+      target = 256 * period + 20;
+    wait_j(target - 14);
+    apb_xfer(1, skew_addr(lane), 32'(value));
+    if (x_err !== 1'b0 || x_abandoned)
+      fail("collision override fails");
+    last_core_end_ns = $realtime;
+    if (x_t1 - e0_cyc + 2 >= 256 * period + 64)
+      fail("bench schedule: collision override lands too close to the sampling edge");
+    if (last_update_cyc - e0_cyc != 256 * period + 32)
+      fail("collision override: no update at the aimed edge");
+    before_update = sat16(value + last_delta[lane]);
+    skew[lane] = value;
+    rd_value_raw(skew_addr(lane), result);
+    if (longint'($signed(result[15:0])) == value) begin
+      $display("override: SKEW[%0d] written in edges E0 + %0d..%0d wins over the update at E0 + %0d", lane,
+               x_t0 - e0_cyc, x_t1 - e0_cyc, 256 * period + 32);
+    end
+    else if (longint'($signed(result[15:0])) == before_update) begin
+      $display("override: SKEW[%0d] written in edges E0 + %0d..%0d landed before the update at E0 + %0d", lane,
+               x_t0 - e0_cyc, x_t1 - e0_cyc, 256 * period + 32);
+      skew[lane] = before_update;
+      snap_skew[lane] = before_update;
+      next_set_from_skews();
+    end
+    else
+      fail($sformatf("SKEW[%0d] reads %0d after an override of %0d at an update (update would give %0d)", lane,
+                     $signed(result[15:0]), value, before_update));
+    if (result[31:16] !== {16{result[15]}})
+      fail("SKEW is not sign-extended");
+  endtask
+
+  task automatic run_override();
+    int g;
+    watchdog_ns = 8000.0;
+    stim_mode = STIM_TONE;
+    start_up();
+
+    // loop off: overrides reach the tiles at the commit after the next sampling edge
+    wr_safe(skew_addr(0), 1500);
+    wr_safe(skew_addr(1), -1200);
+    wait_j(256 + 70);
+    wr(skew_addr(5), 3000);
+    wr(skew_addr(15), -2500);
+    rd(skew_addr(5));
+    // landing just before a sampling edge and just after it
+    wait_j(512 + 64 - core_span_max - 30);
+    wr(skew_addr(9), -32768);
+    wait_j(512 + 70);
+    wr(skew_addr(8), 32767);
+    wait_j(768 + 70);
+    wr(skew_addr(10), 32767);
+    wr(skew_addr(11), -32768);
+    wait_j(1024 + 70);
+    wr(skew_addr(8), 1000);
+    wr(skew_addr(9), -800);
+    wait_j(1280 + 70);
+    wr(skew_addr(10), 200);
+    wr(skew_addr(11), -300);
+
+    // loop on from period 6, first update from bank 7 at E0 + 256*9 + 32
+    wr_safe(REG_STEP, 11);
+    wait_j(256 * 6 + 8);
+    wr(REG_CTRL, 1);
+    // override between the sampling edge and the next update, which then adds to it
+    wait_j(256 * 8 + 70);
+    wr(skew_addr(3), 1700);
+    wait_j(256 * 9 + 70);
+    rd(skew_addr(3));
+    // overrides aimed at update edges, and reads across them
+    skew_collision(6, 2222, 10);
+    skew_collision(12, -1717, 11);
+    wait_j(256 * 12 + 32 - 20);
+    rd(skew_addr(13));
+    rd(REG_LOOP_STATUS);
+    rd(corr_addr(13));
+
+    // STEP changes between a bank and its update
+    wait_j(256 * 12 + 100);
+    wr(REG_STEP, 9);
+    wait_j(256 * 13 + 100);
+    wr(REG_STEP, 13);
+
+    // LOOP_EN cleared in period 15 while bank 14 is unusable from a gap
+    g = e0_cyc + 256 * 14 + 100;
+    gap_from[0] = g;
+    gap_to[0] = g;
+    gap_count = 1;
+    wait_j(256 * 15 + 90);
+    wr(REG_CTRL, 0);
+    wait_j(256 * 16 + 80);
+    rd(REG_LOOP_STATUS);
+    // set again in the middle of period 17: bank 17 unusable, bank 18 usable
+    wait_j(256 * 17 + 90);
+    wr(REG_CTRL, 1);
+    wait_j(256 * 19 + 80);
+    rd(REG_LOOP_STATUS);
+    wait_j(256 * 20 + 80);
+    rd(REG_LOOP_STATUS);
+    rd(skew_addr(0));
+    if (!last_ok)
+      fail("override: bank 18 was not usable");
+    wait_j(256 * 20 + 200);
+  endtask
+
+  // MAIN
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 0.7407;
+    clk_high = real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
+    clk_low = real'($rtoi(clk_period * 1000.0 + 0.5)) / 1000.0 - clk_high;
+    clk = 0;
+    forever begin
+      #(clk_low);
+      clk = 1;
+      #(clk_high);
+      clk = 0;
+    end
+  end
+
+  // pclk phase 3.3 ns, not a multiple of the core period
+  initial begin
+    pclk = 0;
+    #3.3;
+    forever begin
+      pclk = 1;
+      #5.0;
+      pclk = 0;
+      #5.0;
+    end
+  end
+
+  initial begin
+    watchdog_ns = 200000.0;
+    #1000.0;
+    forever begin
+      if ($realtime > watchdog_ns)
+        fail("watchdog");
+      #1000.0;
+    end
+  end
+
+  initial begin
+    rst_n = 0;
+    presetn = 0;
+    adc_valid = 0;
+    adc_data = '0;
+    dac_in_valid = 0;
+    dac_in_data = '0;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = 0;
+    pwdata = 0;
+    scan_en = 0;
+    scan_in = 0;
+
+    cyc = 0;
+    core_sync1 = 0;
+    core_sync2 = 0;
+    in_reset = 0;
+    r0_cyc = 0;
+    e0_cyc = 1 << 30;
+    reset_count = 0;
+    for (int i = 0; i < 8; i++) begin
+      reset_from_ns[i] = 0.0;
+      reset_to_ns[i] = 0.0;
+    end
+    pcyc = 0;
+    apb_sync1 = 0;
+    apb_sync2 = 0;
+    apb_rst_edge = 1;
+    apb_in_reset = 1;
+    apb_known = 0;
+    apb_exit_ns = 0.0;
+    last_pclk_rise_ns = -100.0;
+    scratch = 0;
+    for (int i = 0; i < HIST; i++) begin
+      hist_data[i] = '0;
+      hist_valid[i] = 0;
+      hist_rst[i] = 1;
+    end
+    for (int i = 0; i < 4; i++) begin
+      dac_hist_data[i] = '0;
+      dac_hist_valid[i] = 0;
+    end
+    exp_valid = 0;
+    exp_data_known = 0;
+    exp_data = '0;
+    exp_dac_valid = 0;
+    exp_dac_data = '0;
+    cap_have_data = 0;
+    cap_busy = 0;
+    cap_wmin = 0;
+    cap_wmax = 0;
+    cap_span = 0;
+    arms_ignored = 0;
+    cap_done_before = 0;
+    update_total = 0;
+    for (int i = 0; i < 8; i++)
+      update_ring[i] = -1;
+    core_reset_state();
+    for (int k = 0; k < LANES; k++)
+      last_delta[k] = 0;
+    last_update_cyc = -1;
+
+    stim_mode = STIM_IDLE;
+    stim_from_cyc = 0;
+    valid_percent = 100;
+    const_sample = 0;
+    gap_count = 0;
+    random_from = 1 << 30;
+    random_to = 0;
+    marker_cyc = 0;
+    true_skew = '{0.030, -0.020, 0.012, 0.025, -0.030, 0.004, 0.016, -0.010,
+                  0.021, -0.026, 0.006, -0.015, 0.028, -0.019, -0.007, -0.015};
+    tone_amp = '{900.0, 700.0, 350.0};
+    tone_omega = '{0.291, 1.16, 1.70};
+    tone_phase = '{0.3, 1.9, 4.1};
+    golden_cycles = 0;
+    golden_on = 0;
+
+    x_rdata = 0;
+    x_err = 0;
+    x_waits = 0;
+    x_abandoned = 0;
+    x_active = 0;
+    x_t0 = 0;
+    x_t1 = 0;
+    x_t0_ns = 0.0;
+    x_setup_ns = 0.0;
+    x_t1_ns = 0.0;
+    last_core_end_ns = -1000.0;
+    apb_reset_since_core = 0;
+    core_waits_max = 0;
+    core_span_max = 60;
+    ambiguous_reads = 0;
+    class_b_count = 0;
+
+    fig_on = 0;
+    latency = -1;
+    commit_count = 0;
+    commit_prev = 0;
+    commit_gap_max = 0;
+    commit_pending_cyc = -1;
+    commit_watch = 0;
+    commit_watch_end = 0;
+    vpc_started = 0;
+    vpc_cycles = 0;
+    vpc_valid = 0;
+
+    debug = $test$plusargs("debug");
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "workload":   run_workload();
+      "golden":     run_golden();
+      "reset_core": run_reset_core();
+      "reset_apb":  run_reset_apb();
+      "reset_both": run_reset_both();
+      "apb_cut":    run_apb_cut();
+      "stream":     run_stream();
+      "clipped":    run_clipped();
+      "gates":      run_gates();
+      "capture":    run_capture();
+      "override":   run_override();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (debug) $display("DEBUG final max %0d", core_waits_max);
+    $display("%s: %0d clk cycles, longest core access %0d wait states, %0d reads across a register change, %0d accesses near a core reset",
+             test_name, cyc, core_waits_max, ambiguous_reads, class_b_count);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
