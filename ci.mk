@@ -11,7 +11,8 @@ PENDING = signoff/pending
 # The testbench is not finished: mutants join once it passes.
 CI_BENCH_CHECKS ?= lock,design,bench
 
-CI_STEPS = model filters fault-tests unit-tile unit-loop unit-infra flow $(addprefix equiv-,$(CI_LEVELS)) \
+# The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
+CI_STEPS = model filters fault-tests unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
   $(addprefix results-,$(CI_LEVELS)) $(addprefix bench-,$(CI_LEVELS))
 
@@ -72,6 +73,8 @@ ci-unit-loop:
 
 ci-unit-infra:
 	BUILD_DIR=$(abspath $(CI_DIR)/unit-infra) bash tests/infra/run.sh
+
+unit-tests: ci-unit-tile ci-unit-loop ci-unit-infra
 
 # FLOW
 ci-flow:
