@@ -70,3 +70,23 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - --
      - --
      - ``03-capture-readback.rst``
+   * - 6
+     - tile
+     - finish, signed off except the testbench items
+     - +53.4 (sign-off)
+     - 0
+     - +5.8 (FF, sign-off)
+     - 1 track (global route)
+     - 0
+     - 2242.3 (60.4% with taps)
+     - ``04-tile-back-end.rst``
+   * - 7
+     - top
+     - finish, tile views from the placed tile
+     - +34.8 (extracted)
+     - 0
+     - +7.3 (FF)
+     - --
+     - 116 (74 counted by the router's last pass)
+     - --
+     - ``05-top-back-end.rst``
