@@ -149,7 +149,9 @@ Second round
        output budgets, and inputs with a minimum delay of 0 need hold padding.
      - moderate
      - Port budgets count from the mean clock arrival at the port registers,
-       which must lie within 30 ps of each other. The port registers get their
-       own balanced branch of the top tree; the insertion delay and any hold
-       padding are reported in the integration notes.
-     - not built yet: top clock tree, sign-off ``clocks`` and ``slack``
+       which must lie within 30 ps of the mean, so the insertion delay is not
+       charged to the 330 and 370 ps. One balanced tree serves the port
+       registers and the rest; the insertion delay and any hold padding go into
+       the integration notes.
+     - still open: the routed top (run 7) meets setup and hold in the flow;
+       sign-off ``clocks`` and ``slack`` at the top are not run yet

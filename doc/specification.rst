@@ -506,10 +506,10 @@ The top tree starts at ``clk`` on the south edge centre. It balances the top's
 registers, the SRAM clock pins and the tile clock pins, allowing for the tile's
 own insertion delay from its timing view. Port budgets count from the mean
 clock arrival at the port registers (``in_reg``, ``out_reg``, the pass-through
-entry and exit registers), which must lie within 30 ps of each other. Those
-registers hang on their own balanced branch, so that the tile tree's insertion
-delay does not move them; the integration notes give the insertion delay at the
-ports.
+entry and exit registers), which must lie within 30 ps of the mean. One
+balanced tree serves the port registers and the rest, so the insertion delay
+does not eat into the port budgets; the integration notes give the insertion
+delay at the ports.
 
 Clock gating
 ------------
