@@ -200,5 +200,8 @@ $(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/grid.odb flow/top/
 	$(call run,$(BUILD)/tsc_top/logs/bumps.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/grid.odb) REPORT=$@ \
 	  $(PNR) flow/top/bumps.tcl)
 
+# The top's sign-off configuration includes the bump list, so the level's target builds it.
+tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
+
 FORCE:
 include ci.mk
