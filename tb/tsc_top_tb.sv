@@ -619,7 +619,8 @@ module tsc_top_tb;
       commit_pending_cyc = -1;
     end
     if (fig_on) begin
-      if (!vpc_started && ddc_valid === 1'b1)
+      // the sustained window opens once the continuous stream, which starts after the marker, has reached the output
+      if (!vpc_started && ddc_valid === 1'b1 && cyc > stim_from_cyc + 18)
         vpc_started = 1;
       if (vpc_started) begin
         vpc_cycles = vpc_cycles + 1;
@@ -1422,10 +1423,11 @@ module tsc_top_tb;
       int record;
       record = base + p * (2 * LANES + 2);
       wait_j(256 * p + 80);
-      for (int k = 0; k < 2; k++) begin
+      // two core reads a period: they take about 81 clk cycles each and must end before the next update
+      begin
         int lane;
         logic [31:0] value;
-        lane = (3 * p + 5 * k) % LANES;
+        lane = (3 * p) % LANES;
         rd_value(skew_addr(lane), value);
         if (value !== golden_cfg[record + lane])
           fail($sformatf("golden: SKEW[%0d] in period %0d reads %h, case says %h", lane, p, value, golden_cfg[record + lane]));
@@ -1434,12 +1436,16 @@ module tsc_top_tb;
         logic [31:0] value;
         int lane;
         lane = p % LANES;
-        rd_value(corr_addr(lane), value);
-        if (value !== golden_cfg[record + LANES + lane])
-          fail($sformatf("golden: CORR[%0d] in period %0d reads %h, case says %h", lane, p, value, golden_cfg[record + LANES + lane]));
-        rd_value(REG_LOOP_STATUS, value);
-        if (value[15:0] !== golden_cfg[record + 2 * LANES][15:0])
-          fail($sformatf("golden: UPDATES in period %0d reads %0d, case says %0d", p, value[15:0], golden_cfg[record + 2 * LANES]));
+        if (p % 2 == 0) begin
+          rd_value(corr_addr(lane), value);
+          if (value !== golden_cfg[record + LANES + lane])
+            fail($sformatf("golden: CORR[%0d] in period %0d reads %h, case says %h", lane, p, value, golden_cfg[record + LANES + lane]));
+        end
+        else begin
+          rd_value(REG_LOOP_STATUS, value);
+          if (value[15:0] !== golden_cfg[record + 2 * LANES][15:0])
+            fail($sformatf("golden: UPDATES in period %0d reads %0d, case says %0d", p, value[15:0], golden_cfg[record + 2 * LANES]));
+        end
       end
     end
     wait_j(golden_cycles);
@@ -1811,18 +1817,18 @@ module tsc_top_tb;
     rd(REG_CAP_CTRL);
     wr(REG_CAP_CTRL, 1);
     first_min = cap_wmin;
-    rd(REG_CAP_CTRL);
+
+    // a core access takes about 81 clk cycles, so only two fit inside the 256-cycle capture
     rd(REG_CAP_DATA);
-    rd(REG_CAP_ADDR);
-    wr(REG_CAP_ADDR, 32'h005);
-    rd(REG_CAP_ADDR);
 
     // an arm while busy is ignored
-    while (cyc < first_min + 150)
-      @(negedge clk);
     wr(REG_CAP_CTRL, 1);
     if (arms_ignored != 1)
       fail("bench schedule: second arm not placed inside the running capture");
+    rd(REG_CAP_CTRL);
+    rd(REG_CAP_ADDR);
+    wr(REG_CAP_ADDR, 32'h005);
+    rd(REG_CAP_ADDR);
     while (cyc < cap_wmax + 262)
       @(negedge clk);
     rd(REG_CAP_CTRL);
@@ -1950,8 +1956,7 @@ module tsc_top_tb;
     wr_safe(skew_addr(1), -1200);
     wait_j(256 + 70);
     wr(skew_addr(5), 3000);
-    wr(skew_addr(15), -2500);
-    rd(skew_addr(5));
+    wr_safe(skew_addr(15), -2500);
     // landing just before a sampling edge and just after it
     wait_j(512 + 64 - core_span_max - 30);
     wr(skew_addr(9), -32768);

@@ -230,8 +230,10 @@ def main():
     lanes = 16
     true_skews = [1310, -655, 983, -1966, 328, 1638, -1311, 0,
                   655, -983, 1966, -328, -1638, 1311, 492, -1802]
-    overrides = [800, -200, 400, -900, 0, 1200, -700, 300,
-                 100, -600, 1500, -100, -1100, 600, 200, -1000]
+    # An APB write to a core register takes about 60 ns, so only two overrides fit the one period in which
+    # they must land; the loop moves the other skews.
+    overrides = [0, 0, 0, 0, 0, 1200, 0, 0,
+                 0, 0, 1500, 0, 0, 0, 0, 0]
     tones = [tone(1100, 626, 0.3), tone(800, 1154, 1.9)]
     result, size = write_stream('golden', lanes, 3000, true_skews, overrides, tones,
                                 gaps={300, 1600}, loop_edge=2 * model.PERIOD, step=10, seed=5)

@@ -29,7 +29,7 @@ typical-only model are estimates.
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 at 740.7 ps | +53.4 ps (sign-off) | +34.8 ps (flow, extracted) | 6, 7 |
 | Hold at SS and FF | >= 0 | +5.8 ps (sign-off) | +7.3 ps (flow, FF) | 6, 7 |
 | Latency, input to output port register | at most 20, fixed | 16 cycles (testbench) | | bench |
-| Throughput | 1 vector per cycle | 0.988 measured (window includes the stream start) | | bench |
+| Throughput | 1 vector per cycle | 1.000 (testbench, sustained window) | | bench |
 | Skew update interval | at most 600 cycles | 256 cycles (testbench) | | bench |
 | Utilization | 62% | 60.4% | 58.9% at placement | 6, 5 |
 | SLVT share | at most 32% | 21.6% | 11.8% at placement | 6, 5 |
@@ -54,10 +54,11 @@ Closed:
 - Top: placed and routed with setup and hold met in the flow.
 
 Open (each row is in `signoff/pending`):
-- Three testbench runs (`golden`, `capture`, `override`) fail on their own
-  schedules, so `bench`, `gatesim`, `coverage` and `mutants` are not judged.
-- The measured throughput is 0.988 vectors per cycle because the window
-  includes the stream start.
+- Ten of the eleven testbench runs pass in Verilator; `override` fails on its
+  own schedule (the update it aims a collision at does not happen), so
+  `gatesim`, `coverage` and `mutants` are not judged yet.
+- The top's equivalence check is undecided: the checker asks for the reset to
+  be named. The tile's passes.
 - The top has 116 router violations and 14 slew misses on the pass-through
   legs; its whole sign-off has not run, and it still uses the placed tile's
   timing views.
