@@ -10,7 +10,7 @@ channel. Ports, registers and their timing are in the interface specification
 Hand-off views
 ==============
 
-``make handoff`` builds every view from the repository into ``build/handoff/``.
+``make tsc_tile tsc_top`` builds the layouts and views from the repository under ``build/LEVEL/`` (GDS beside the stage databases, views in ``build/LEVEL/views/``). A single hand-off target that collects them is not written yet, and the top's views are not built yet; the table lists what the hand-off holds.
 
 .. list-table::
    :header-rows: 1
