@@ -36,6 +36,11 @@ lef = "build/tsc_tile/views/tsc_tile.lef"
 gds = "build/tsc_tile/tsc_tile.gds"
 lib = { slow = "build/tsc_tile/views/tsc_tile_ss.lib", typical = "build/tsc_tile/views/tsc_tile_tt.lib", fast = "build/tsc_tile/views/tsc_tile_ff.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]"]
+reason = "byte address of 32-bit registers: the interface ignores bits 1:0"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
