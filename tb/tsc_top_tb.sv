@@ -98,7 +98,6 @@ module tsc_top_tb;
   // BENCH STATE
 
   string  test_name;
-  bit debug;
   real    clk_period;
   real    clk_high;
   real    clk_low;
@@ -165,6 +164,14 @@ module tsc_top_tb;
   longint      old_c3 [LANES];
   bit          old_zero;
   longint      snap_skew [LANES];
+  longint      alt_c1 [LANES];                 // the other candidate set while an override's landing is undecided
+  longint      alt_c2 [LANES];
+  longint      alt_c3 [LANES];
+  bit          alt_zero;
+  bit          alt_armed;
+  bit          alt_live;
+  int          alt_end;
+  logic [16*LANES-1:0] alt_exp;
 
   // snapshot banks and correlator results
   logic [16*LANES-1:0] bank [2][256];
@@ -352,7 +359,7 @@ module tsc_top_tb;
   endfunction
 
   // output vector for edge c from the in_reg vectors loaded at c-17, c-16 and c-15
-  function automatic logic [16*LANES-1:0] model_vector(int c, bit use_old);
+  function automatic logic [16*LANES-1:0] model_vector(int c, int which);
     logic [36*LANES-1:0] row;
     logic [16*LANES-1:0] result;
     bit zero_set;
@@ -360,12 +367,14 @@ module tsc_top_tb;
     result = '0;
     if (row == '0)
       return result;
-    zero_set = use_old ? old_zero : act_zero;
+    zero_set = (which == 1) ? old_zero : (which == 2) ? alt_zero : act_zero;
     for (int k = 0; k < LANES; k++) begin
       if (zero_set)
         result[16*k +: 16] = 16'(sample_of(row[12*LANES +: 12*LANES], k) * 16);
-      else if (use_old)
+      else if (which == 1)
         result[16*k +: 16] = tile_output(row[12*(LANES + k - 5) +: 132], old_c1[k], old_c2[k], old_c3[k]);
+      else if (which == 2)
+        result[16*k +: 16] = tile_output(row[12*(LANES + k - 5) +: 132], alt_c1[k], alt_c2[k], alt_c3[k]);
       else
         result[16*k +: 16] = tile_output(row[12*(LANES + k - 5) +: 132], act_c1[k], act_c2[k], act_c3[k]);
     end
@@ -408,6 +417,8 @@ module tsc_top_tb;
     cap_busy = 0;
     cap_done_flag = 0;
     commit_watch = 0;
+    alt_armed = 0;
+    alt_live = 0;
   endfunction
 
   function automatic void correlate(int slot);
@@ -500,6 +511,9 @@ module tsc_top_tb;
         commit_watch = 1;
         commit_watch_end = cyc + 255;
       end
+      alt_live = alt_armed;
+      alt_armed = 0;
+      alt_end = cyc + 255;
     end
     if (address == 0)
       usable_acc = 1;
@@ -508,6 +522,11 @@ module tsc_top_tb;
     exp_valid = hist_valid[(cyc - 17) % HIST] & hist_valid[(cyc - 16) % HIST] & hist_valid[(cyc - 15) % HIST];
     exp_data_known = 1;
     exp_data = model_vector(cyc, 0);
+    if (alt_live) begin
+      alt_exp = model_vector(cyc, 2);
+      if (cyc > alt_end)
+        alt_live = 0;
+    end
     if (commit_watch) begin
       if (model_vector(cyc, 1) != exp_data) begin
         commit_pending_cyc = cyc;
@@ -586,6 +605,22 @@ module tsc_top_tb;
   // OUTPUT CHECKS
 
   function automatic void check_outputs();
+    if (alt_live && alt_exp !== exp_data) begin
+      if (ddc_data === alt_exp) begin
+        $display("override: the undecided override made the coefficient set of period %0d", (cyc - e0_cyc) / 256);
+        for (int k = 0; k < LANES; k++) begin
+          act_c1[k] = alt_c1[k];
+          act_c2[k] = alt_c2[k];
+          act_c3[k] = alt_c3[k];
+        end
+        act_zero = alt_zero;
+        exp_data = alt_exp;
+        bank[((cyc - e0_cyc) / 256) % 2][(cyc - e0_cyc) % 256] = alt_exp;
+      end
+      else
+        $display("override: the undecided override missed the coefficient set of period %0d", (cyc - e0_cyc) / 256);
+      alt_live = 0;
+    end
     if (ddc_valid !== exp_valid)
       fail($sformatf("ddc_valid is %b, expected %b", ddc_valid, exp_valid));
     if (exp_data_known && ddc_data !== exp_data) begin
@@ -626,7 +661,6 @@ module tsc_top_tb;
         vpc_cycles = vpc_cycles + 1;
         if (ddc_valid === 1'b1)
           vpc_valid = vpc_valid + 1;
-        else if (debug) $display("DEBUG invalid at E0+%0d", cyc - e0_cyc);
       end
     end
   endfunction
@@ -1118,7 +1152,6 @@ module tsc_top_tb;
     near_reset = core_reset_during(x_setup_ns - 45.0, x_t1_ns);
     last_core_end_ns = $realtime;
     apb_reset_since_core = 0;
-    if (debug) $display("DEBUG access %h write %b waits %0d span %0d gap_ok %b at E0+%0d", addr, write, x_waits, x_t1 - x_t0, gap_ok, x_t0 - e0_cyc);
     if (!near_reset) begin
       bit expect_error;
       expect_error = 0;
@@ -1139,7 +1172,7 @@ module tsc_top_tb;
       if (x_waits > 40)
         fail($sformatf("access to %h takes %0d wait states", addr, x_waits));
       if (gap_ok && x_waits > core_waits_max)
-        begin core_waits_max = x_waits; if (debug) $display("DEBUG max now %0d", core_waits_max); end
+        core_waits_max = x_waits;
       if (x_t1 - x_t0 > core_span_max)
         core_span_max = x_t1 - x_t0;
       if (expect_error)
@@ -1341,6 +1374,7 @@ module tsc_top_tb;
   task automatic run_workload();
     watchdog_ns = 8000.0;
     stim_mode = STIM_TONE;
+    stim_from_cyc = 1 << 30;
     start_up();
     stim_from_cyc = e0_cyc + 105;
     marker_cyc = e0_cyc + 100;
@@ -1907,42 +1941,66 @@ module tsc_top_tb;
     rd(REG_CAP_CTRL);
   endtask
 
-  // an override aimed at an update edge: before it the update adds to it, at or after it the override stands
-  task automatic skew_collision(int lane, longint value, int period);
+  // An override aimed near an update edge u. Landing before u, the update adds to the override, at or
+  // after u the override stands. A write still running at the sampling edge u + 32 may or may not make
+  // the next set, which the outputs of that period then decide.
+  task automatic skew_collision(int lane, longint value, int period, int start);
     logic [31:0] result;
-    longint before_update;
-    int target;
-    target = 256 * period + 60 - core_span_max - 14;
-    if (target >= 256 * period + 32)
-      target = 256 * period + 20;
-    wait_j(target - 14);
+    longint prior_value;
+    int update_edge;
+    int first;
+    int last;
+    update_edge = e0_cyc + 256 * period + 32;
+    wait_j(256 * period + 32 + start);
     apb_xfer(1, skew_addr(lane), 32'(value));
     if (x_err !== 1'b0 || x_abandoned)
       fail("collision override fails");
     last_core_end_ns = $realtime;
-    if (x_t1 - e0_cyc + 2 >= 256 * period + 64)
-      fail("bench schedule: collision override lands too close to the sampling edge");
-    if (last_update_cyc - e0_cyc != 256 * period + 32)
+    first = x_t0 + 1;
+    last = x_t1;
+    if (first > update_edge + 32 || last + 3 >= update_edge + 256)
+      fail("bench schedule: collision override misses its window");
+    while (cyc <= update_edge)
+      @(negedge clk);
+    if (last_update_cyc != update_edge)
       fail("collision override: no update at the aimed edge");
-    before_update = sat16(value + last_delta[lane]);
-    skew[lane] = value;
+
+    // value: before the update or not
+    prior_value = sat16(value + last_delta[lane]);
     rd_value_raw(skew_addr(lane), result);
-    if (longint'($signed(result[15:0])) == value) begin
-      $display("override: SKEW[%0d] written in edges E0 + %0d..%0d wins over the update at E0 + %0d", lane,
-               x_t0 - e0_cyc, x_t1 - e0_cyc, 256 * period + 32);
-    end
-    else if (longint'($signed(result[15:0])) == before_update) begin
-      $display("override: SKEW[%0d] written in edges E0 + %0d..%0d landed before the update at E0 + %0d", lane,
-               x_t0 - e0_cyc, x_t1 - e0_cyc, 256 * period + 32);
-      skew[lane] = before_update;
-      snap_skew[lane] = before_update;
-      next_set_from_skews();
-    end
-    else
-      fail($sformatf("SKEW[%0d] reads %0d after an override of %0d at an update (update would give %0d)", lane,
-                     $signed(result[15:0]), value, before_update));
     if (result[31:16] !== {16{result[15]}})
       fail("SKEW is not sign-extended");
+    if (longint'($signed(result[15:0])) == prior_value && first <= update_edge - 1)
+      $display("override: SKEW[%0d] written in edges E0 + %0d..%0d landed before the update at E0 + %0d", lane,
+               first - e0_cyc, last - e0_cyc, update_edge - e0_cyc);
+    else if (longint'($signed(result[15:0])) == value && last >= update_edge)
+      $display("override: SKEW[%0d] written in edges E0 + %0d..%0d stands over the update at E0 + %0d", lane,
+               first - e0_cyc, last - e0_cyc, update_edge - e0_cyc);
+    else
+      fail($sformatf("SKEW[%0d] reads %0d after an override of %0d in edges E0 + %0d..%0d near the update at E0 + %0d (before it gives %0d)",
+                     lane, $signed(result[15:0]), value, first - e0_cyc, last - e0_cyc, update_edge - e0_cyc, prior_value));
+    skew[lane] = longint'($signed(result[15:0]));
+
+    // the set sampled at u + 32
+    if (last < update_edge + 32) begin
+      snap_skew[lane] = skew[lane];
+      next_set_from_skews();
+    end
+    else if (first <= update_edge + 32) begin
+      longint kept;
+      kept = snap_skew[lane];
+      snap_skew[lane] = skew[lane];
+      next_set_from_skews();
+      for (int k = 0; k < LANES; k++) begin
+        alt_c1[k] = nxt_c1[k];
+        alt_c2[k] = nxt_c2[k];
+        alt_c3[k] = nxt_c3[k];
+      end
+      alt_zero = nxt_zero;
+      alt_armed = 1;
+      snap_skew[lane] = kept;
+      next_set_from_skews();
+    end
   endtask
 
   task automatic run_override();
@@ -1982,18 +2040,17 @@ module tsc_top_tb;
     wait_j(256 * 9 + 70);
     rd(skew_addr(3));
     // overrides aimed at update edges, and reads across them
-    skew_collision(6, 2222, 10);
-    skew_collision(12, -1717, 11);
-    wait_j(256 * 12 + 32 - 20);
+    skew_collision(6, 2222, 10, -60);
+    skew_collision(12, -1717, 11, -12);
+    skew_collision(2, 999, 12, -24);
+    wait_j(256 * 13 + 32 - 20);
     rd(skew_addr(13));
     rd(REG_LOOP_STATUS);
-    rd(corr_addr(13));
 
     // STEP changes between a bank and its update
-    wait_j(256 * 12 + 100);
-    wr(REG_STEP, 9);
-    wait_j(256 * 13 + 100);
-    wr(REG_STEP, 13);
+    wr_safe(REG_STEP, 9);
+    wait_j(256 * 14 + 100);
+    wr_safe(REG_STEP, 13);
 
     // LOOP_EN cleared in period 15 while bank 14 is unusable from a gap
     g = e0_cyc + 256 * 14 + 100;
@@ -2163,8 +2220,12 @@ module tsc_top_tb;
     vpc_started = 0;
     vpc_cycles = 0;
     vpc_valid = 0;
+  end
 
-    debug = $test$plusargs("debug");
+  // The test process starts after the state above is set, in a process of its own, so that the
+  // simulator cannot carry the initial values across the task calls below.
+  initial begin
+    #0.001;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     case (test_name)
@@ -2181,7 +2242,6 @@ module tsc_top_tb;
       "override":   run_override();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
-    if (debug) $display("DEBUG final max %0d", core_waits_max);
     $display("%s: %0d clk cycles, longest core access %0d wait states, %0d reads across a register change, %0d accesses near a core reset",
              test_name, cyc, core_waits_max, ambiguous_reads, class_b_count);
     $display("BENCH PASS");
