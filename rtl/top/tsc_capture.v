@@ -24,13 +24,23 @@ localparam [2:0] LAST_WORD = WORDS - 1;
 // CLOCK GATE
 
 reg  writing;
+wire gate_enable = rst || arm || writing || read;
 wire gated_clk;
+wire sram_clk;
 
 tsc_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (rst || arm || writing || read),
+    .enable      (gate_enable),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
+);
+
+// The SRAMs stand at the far edge from the control flops, so they have a gate of their own beside them.
+tsc_clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sram_clk)
 );
 
 // CAPTURE CONTROL
@@ -124,7 +134,7 @@ generate
 
     for (ram = 0; ram < RAMS; ram = ram + 1) begin : g_capture_ram
         tsc_sram_256x64 u_sram (
-            .clk   (gated_clk),
+            .clk   (sram_clk),
             .ce    (ram_ce),
             .we    (writing),
             .addr  (ram_addr),
