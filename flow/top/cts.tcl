@@ -36,29 +36,21 @@ proc report_tree {} {
   report_clock_latency -include_internal_latency -digits 1
 }
 
-# CAPTURE GATE
-# The capture gate stays with its flops and its enable logic at the east end, while its SRAMs stand at the
-# west edge. A copy of the gate beside the SRAMs clocks them, so that the tree below each copy stays short and
-# the gate's clock comes late enough for an enable that crosses the die.
-set gate [$block findInst u_capture.u_capture_gate.u_icg]
-if {$gate eq "NULL"} { error "no capture gate" }
-set copy [odb::dbInst_create $block [$gate getMaster] u_capture.u_capture_gate.u_icg_sram]
-foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
-set sram_clock [odb::dbNet_create $block u_capture.u_capture_gate.sram_clk]
-[$copy findITerm GCLK] connect $sram_clock
+# CAPTURE SRAM GATE
+# The capture SRAMs have a clock gate of their own, which stands beside them at the west edge, while the gate
+# of the capture flops stays with its enable logic. The tree below each gate then stays short, and the gate's
+# clock comes late enough for an enable that crosses the die.
+set gate [$block findInst u_capture.u_sram_gate.u_icg]
+if {$gate eq "NULL"} { error "no capture SRAM gate" }
 set pins {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64" || ![string match u_capture.* [$inst getName]]} continue
-  set pin [$inst findITerm clk]
-  $pin disconnect
-  $pin connect $sram_clock
-  lappend pins [lrange [$pin getAvgXY] 1 2]
+foreach term [[[$gate findITerm GCLK] getNet] getITerms] {
+  if {[[[$term getInst] getMaster] getName] eq "fakeram_256x64"} { lappend pins [lrange [$term getAvgXY] 1 2] }
 }
-if {[llength $pins] != 3} { error "expected 3 capture SRAMs, found [llength $pins]" }
+if {[llength $pins] != 3} { error "expected 3 SRAMs on the capture SRAM gate, found [llength $pins]" }
 set x [expr {[tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 0 }]] + [ord::microns_to_dbu 2.0]}]
 set y [expr {[tcl::mathop::+ {*}[lmap pin $pins { lindex $pin 1 }]] / 3}]
-$copy setLocation $x $y
-$copy setPlacementStatus PLACED
+$gate setLocation $x $y
+$gate setPlacementStatus PLACED
 detailed_placement
 
 # CLOCK TREE
@@ -76,7 +68,7 @@ report_tree
 report_slack tree
 
 # TIMING REPAIR
-# The enable of the gate's copy crosses the die unbuffered until the design repair. The converter and
+# The enable of the SRAM gate crosses the die unbuffered until the design repair. The converter and
 # pass-through inputs have a minimum delay of 0 from the mean arrival, and the SRAM inputs ask 50 ps of hold,
 # so hold repair pads them. It may use the kit's delay cells, which the dont-use list bars for their size:
 # one pads as much as three of the smallest buffers.

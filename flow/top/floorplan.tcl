@@ -75,12 +75,15 @@ set tiles_end [expr {$tiles_x + 8 * $tile_step - $tile_gap}]
 # in_reg in the south band.
 set captures [lsort -integer -index {0 end} [instances_of fakeram_256x64 capture_ram]]
 if {[llength $captures] != 3} { error "expected 3 capture SRAMs, found [llength $captures]" }
+# Stacked SRAMs stand 0.576 um apart, on the pin step: abutting, the router could not reach the pins at their
+# shared corners.
+set sram_gap 0.576
 set y 0.0
 foreach entry $captures {
   set inst [lindex $entry 1]
   place_macro -macro_name [$inst getName] -location [list 0 $y] -orientation MY -exact
   $inst setPlacementStatus FIRM
-  set y [expr {$y + $sram_height}]
+  set y [expr {$y + $sram_height + $sram_gap}]
 }
 
 # SNAPSHOT SRAMS
@@ -95,7 +98,8 @@ set snapshots 0
 foreach entry [instances_of fakeram_256x64 snapshot_ram] {
   lassign $entry indices inst
   if {![regexp {bank\D*(\d+)} [string map {\\ {}} [$inst getName]] -> bank]} { error "no bank in [$inst getName]" }
-  set y [expr {floor(($die_height - ([lindex $indices end] + 1) * $sram_height) / 0.048 + 1e-6) * 0.048}]
+  set index [lindex $indices end]
+  set y [expr {floor(($die_height - ($index + 1) * $sram_height - $index * $sram_gap) / 0.048 + 1e-6) * 0.048}]
   set orient [expr {$bank == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list [lindex $bank_x $bank] $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
@@ -106,7 +110,7 @@ if {$snapshots != 8} { error "expected 8 snapshot SRAMs, found $snapshots" }
 # CHANNEL BLOCKAGES
 # The channels between tiles hold no cells, nor does the one between the last column and bank 0, which ends
 # where the bank does.
-set bank_bottom [expr {floor(($die_height - 4 * $sram_height) / 0.048 + 1e-6) * 0.048}]
+set bank_bottom [expr {floor(($die_height - 4 * $sram_height - 3 * $sram_gap) / 0.048 + 1e-6) * 0.048}]
 set blocked_channels {}
 for {set column 0} {$column < 8} {incr column} {
   set x0 [expr {$tiles_x + $column * $tile_step + $tile_width}]

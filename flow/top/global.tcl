@@ -141,22 +141,28 @@ for {set bit 0} {$bit <= 256} {incr bit} {
   lassign $names in out entry mid exit
   lassign [pin_centre $in] - y
   preplace [find_inst $entry] $capture_x1 $y $west_end
-  set x [expr {$centre - 14 + 4.0 * ($bit % 7)}]
+  set x [expr {$centre - 26 + 4.0 * ($bit % 14)}]
   set y [expr {$south_y1 + 0.5 + ($north_y0 - $south_y1 - 1.0) * $bit / 256.0}]
   preplace [find_inst $mid] $x $y $spine_centre
   lassign [pin_centre $out] - y
   preplace [find_inst $exit] [lindex $east_channel 2] $y $east_channel
 }
 
-# The pass-through legs run on M6 and M7 over the tile rows, which have room, and not through the spine: each
-# leg is one strong inverter beside its source register and one unbuffered wire that the repairs leave alone.
-# Buffers in the spine would pull all 512 data legs into it.
+# PASS-THROUGH LEGS
+# Each leg of about 200 um starts at a strong inverter beside its source register and has one buffer halfway,
+# in the spine, since no cell stands over the tiles: unrepeated, such a wire reached 444 ps of slew at SS. The
+# buffer splits the leg's length in half. Both halves run over the tiles on M6 and M7 and turn into the spine
+# only at their ends, and the repairs leave them alone.
+set pass_box [list $capture_x1 $south_y1 [lindex $east_channel 0] $north_y0]
+set repeater [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set repeaters {}
 foreach pair {{pass_entry pass_mid} {pass_mid pass_exit}} {
   lassign $pair from to
   for {set bit 0} {$bit < 256} {incr bit} {
     set suffix _data\[$bit\]
     set source [find_inst $from$suffix]
-    set net [[[find_inst $to$suffix] findITerm D] getNet]
+    set sink [find_inst $to$suffix]
+    set net [[$sink findITerm D] getNet]
     set driver ""
     foreach term [$net getITerms] { if {[$term isOutputSignal]} { set driver [$term getInst] } }
     if {$driver eq "" || ![regexp {^INV} [[$driver getMaster] getName]]} { error "no inverter drives $to$suffix" }
@@ -164,9 +170,29 @@ foreach pair {{pass_entry pass_mid} {pass_mid pass_exit}} {
     set box [$source getBBox]
     lassign [lmap dbu [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { microns $dbu }] x0 y0 x1 y1
     preplace $driver $x1 $y0 [list [expr {$x0 - 10.8}] [expr {$y0 - 2.7}] [expr {$x1 + 10.8}] [expr {$y1 + 2.7}]]
-    set_dont_touch [get_nets [$net getName]]
+
+    # halfway along the path that turns into the spine at the west end of leg one and the east end of leg two
+    lassign [lmap dbu [[$source findITerm QN] getAvgXY] { microns $dbu }] - xs ys
+    lassign [lmap dbu [[$sink findITerm D] getAvgXY] { microns $dbu }] - xd yd
+    set half [expr {(abs($xd - $xs) + abs($yd - $ys)) / 2}]
+    if {$from eq "pass_entry"} {
+      set x [expr {min($xs + max($half - abs($spine_y - $ys), 0), $xd)}]
+    } else {
+      set x [expr {min($xs + $half, $xd)}]
+    }
+    set y [expr {$south_y1 + 0.5 + ($north_y0 - $south_y1 - 1.0) * $bit / 256.0}]
+    set buffer [odb::dbInst_create $block $repeater ${to}_leg_buffer_$bit]
+    set leg [odb::dbNet_create $block ${to}_leg_$bit]
+    set sink_pin [$sink findITerm D]
+    $sink_pin disconnect
+    $sink_pin connect $leg
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leg
+    lappend repeaters [list $buffer $x $y]
+    set_dont_touch [get_nets [list [$net getName] [$leg getName]]]
   }
 }
+global_connect
 
 # sample distribution along the spine: sample j of dist_a and dist_b in the half column of tile j, whose window
 # it centres; dist_c, which only tiles 0 to 4 read, at the west end
@@ -196,6 +222,12 @@ for {set lane 0} {$lane < 16} {incr lane} {
   preplace [find_inst coef_bus_load\[$lane\]] $x $spine_y $spine_centre
 }
 preplace [find_inst coef_bus_commit] $centre $spine_y $spine_centre
+
+# pass-through buffers around the registers above
+foreach entry $repeaters {
+  lassign $entry buffer x y
+  preplace $buffer $x $y $pass_box
+}
 
 # LOOP REGION
 # The loop and the register block, which reads 656 bits of loop state, stay at the east end, so that only the

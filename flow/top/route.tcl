@@ -5,19 +5,22 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # PASS-THROUGH LEGS
-# The 512 legs cross the tile rows unbuffered, 190 to 260 um from end to end. Their inverters take the largest
-# size, and they keep to M6 and M7 and to at most 6% over the straight way: a leg that the router leads 300 um
-# round the spine centre slows to 440 ps at SS, against the limit of 250 ps.
-set leg_inverter [[ord::get_db] findMaster INVx13_ASAP7_75t_L]
+# Each of the 512 legs crosses the tile rows in two halves of 90 to 150 um, split by a buffer in the spine.
+# The inverter that drives the first half is sized up, and both halves keep to M6 and M7 and to at most 6%
+# over the straight way: a whole leg that the router led 300 um round the spine centre slowed to 440 ps at SS,
+# against the limit of 250 ps.
+set leg_inverter [[ord::get_db] findMaster INVx8_ASAP7_75t_L]
 set legs {}
 foreach net [$block getNets] {
   if {![$net isDoNotTouch]} continue
   lappend legs $net
   foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} { [$term getInst] swapMaster $leg_inverter }
+    if {[$term isOutputSignal] && [string match INV* [[[$term getInst] getMaster] getName]]} {
+      [$term getInst] swapMaster $leg_inverter
+    }
   }
 }
-if {[llength $legs] != 512} { error "expected 512 pass-through legs, found [llength $legs]" }
+if {[llength $legs] != 1024} { error "expected 1024 pass-through half legs, found [llength $legs]" }
 detailed_placement
 foreach net $legs {
   lassign [lmap term [$net getITerms] { lrange [$term getAvgXY] 1 2 }] from to
