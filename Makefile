@@ -204,4 +204,5 @@ $(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/grid.odb flow/top/
 tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
 
 FORCE:
+include tests/gates/gates.mk
 include ci.mk

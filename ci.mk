@@ -8,13 +8,15 @@ CI_THREADS = 4
 SIGNOFF ?= signoff
 SIGNOFF_JOBS = 4
 PENDING = signoff/pending
-# The testbench is not finished: mutants join once it passes.
-CI_BENCH_CHECKS ?= lock,design,bench
+# The tile is tested where it stands in the top's testbench, so its mutants are drawn in the top's run.
+tsc_tile_CI_BENCH_CHECKS = lock,design,bench
+tsc_top_CI_BENCH_CHECKS = lock,design,bench,mutants
 
 # The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
 CI_STEPS = model filters fault-tests unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
-  $(addprefix results-,$(CI_LEVELS)) $(addprefix bench-,$(CI_LEVELS))
+  $(addprefix results-,$(CI_LEVELS)) $(addprefix gates-scan-,$(CI_LEVELS)) $(addprefix gates-reset-,$(CI_LEVELS)) \
+  gates-faults bench
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -57,6 +59,9 @@ ci-filters:
 ci-fault-tests:
 	bash tests/checks/run_fault_tests.sh
 
+# GATE-LEVEL TESTS
+$(addprefix ci-,$(GATES_TARGETS)): ci-%: %
+
 # UNIT TESTS
 TILE_TEST = $(abspath tests/tile/tsc_tile_tb.v $(tsc_tile_RTL))
 TILE_VECTORS = +vectors=$(abspath tests/cases/tile_vectors.hex)
@@ -76,6 +81,19 @@ ci-unit-infra:
 
 unit-tests: ci-unit-tile ci-unit-loop ci-unit-infra
 
+# TESTBENCH
+# The levels' testbench runs go side by side, each in its own sign-off folder.
+ci-bench:
+	@mkdir -p $(CI_DIR)/logs
+	@pids=""; \
+	for level in $(CI_LEVELS); do \
+	  $(MAKE) --no-print-directory ci-bench-$$level > $(CI_DIR)/logs/bench-$$level.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(CI_LEVELS); do echo "== $$level"; tail -n 12 $(CI_DIR)/logs/bench-$$level.log; done; \
+	exit $$status
+
 # FLOW
 ci-flow:
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_THREADS) $(CI_LEVELS)
@@ -83,7 +101,7 @@ ci-flow:
 # LEVELS
 define ci_level_rules
 ci-bench-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only $(CI_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$(1)_bench
+	$(SIGNOFF) run signoff/$(1).toml --only $($(1)_CI_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$(1)_bench
 
 ci-equiv-$(1): $(1)-equiv
 
