@@ -205,4 +205,5 @@ tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
 
 FORCE:
 include tests/gates/gates.mk
+include signoff/checks/checks.mk
 include ci.mk

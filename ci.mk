@@ -16,7 +16,7 @@ tsc_top_CI_BENCH_CHECKS = lock,design,bench,mutants
 CI_STEPS = model filters fault-tests unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
   $(addprefix results-,$(CI_LEVELS)) $(addprefix gates-scan-,$(CI_LEVELS)) $(addprefix gates-reset-,$(CI_LEVELS)) \
-  gates-faults bench
+  gates-faults check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-final-,$(CI_LEVELS)) bench
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -61,6 +61,10 @@ ci-fault-tests:
 
 # GATE-LEVEL TESTS
 $(addprefix ci-,$(GATES_TARGETS)): ci-%: %
+
+# LAYOUT CHECKS
+CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-final-,$(CI_LEVELS))
+$(addprefix ci-,$(CI_LAYOUT_CHECKS)): ci-%: %
 
 # UNIT TESTS
 TILE_TEST = $(abspath tests/tile/tsc_tile_tb.v $(tsc_tile_RTL))

@@ -18,9 +18,17 @@ foreach lib [kit_libs SS] {
 }
 set block [open_design stage_slack tsc_tile $path]
 source $kit_rc
-read_sdc $sdc
 
-# Clocks are ideal until the tree is built, and propagated once the clock port drives a buffer.
+proc read_wires {} {
+  if {$::spef ne ""} { read_spef $::spef } else { estimate_parasitics -placement }
+}
+set wires [expr {$spef ne "" ? "SPEF [file tail $spef]" : "placement estimate"}]
+
+# CLOCK TREE
+# The tree stands once the clock port drives a buffer. The constraints must then see clock_tree_built before
+# they are read, because the port budgets count from the registers' mean arrival only with the tree built.
+# The wires come first, so that the arrival is measured on them, and again after the constraints, because a
+# load set after the parasitics is not timed until they are read anew.
 set tree 0
 set clock_net [[$block findBTerm clk] getNet]
 if {$clock_net ne "NULL"} {
@@ -28,15 +36,11 @@ if {$clock_net ne "NULL"} {
     if {[regexp {^(BUF|CKBUF|HB)} [[[$term getInst] getMaster] getName]]} { set tree 1 }
   }
 }
+read_wires
+set ::clock_tree_built $tree
+read_sdc $sdc
 if {$tree} { set_propagated_clock [all_clocks] }
-
-if {$spef ne ""} {
-  read_spef $spef
-  set wires "SPEF [file tail $spef]"
-} else {
-  estimate_parasitics -placement
-  set wires "placement estimate"
-}
+read_wires
 
 # WORST SLACK BY STAGE
 # Endpoints are the D pins of the registers, grouped by the stage word that leads each register's name.

@@ -44,6 +44,16 @@ set stage_groups {win hb sub mul sum out}
 set stage_aliases {coef mul}
 set stage_spread_max_ps 150.0
 
+# PASS-THROUGH
+set pass_width 256
+set pass_registers 3
+set pass_buffer_masters {BUF* HB*}
+set pass_inverter_masters {INV* CKINV*}
+# The valid bits clear in core reset, so each valid register has one gate that takes the reset. Only an AND
+# or a NOR can clear its output whatever the data, and the value is its inversion from the data input.
+set pass_reset_gates {AND2* 0 NOR2* 1}
+set pass_reset_sources {u_rst_sync.sync2*}
+
 # TILE VIEWS FOR THE TOP
 # The top's DEF needs the tile's abstract, and its chain lengths need the tile's latest DEF.
 set tile_lef $root/build/tsc_tile/views/tsc_tile.lef

@@ -257,6 +257,143 @@ def top():
     return design
 
 
+# PASS-THROUGH
+# Two data bits and the valid through entry, middle and exit registers. The valid registers clear through an AND
+# and two NORs on the core reset, as synthesis builds them.
+def pass_top():
+    design = Design("tsc_top", 410400, 205200, (0, 0, 410400, 205200))
+    design.start_cells(30000, 100170, 360000)
+    ports = [("clk", "INPUT", "south"), ("scan_en", "INPUT", "west")]
+    ports += [(f"dac_in_data[{bit}]", "INPUT", "west") for bit in range(2)] + [("dac_in_valid", "INPUT", "west")]
+    ports += [(f"dac_out_data[{bit}]", "OUTPUT", "east") for bit in range(2)] + [("dac_out_valid", "OUTPUT", "east")]
+    for index, (name, direction, side) in enumerate(ports):
+        if side == "south":
+            design.pin(name, direction, "M7", 200000, 35, 16, 35)
+        elif side == "west":
+            design.pin(name, direction, "M6", 35, 130000 + index * 2000, 35, 16)
+        else:
+            design.pin(name, direction, "M6", 410400 - 35, 130000 + index * 2000, 35, 16)
+
+    reset = flop(design, "u_rst_sync.sync2$_DFF_P_", "clk", "scan_en")
+    design.cell("reset_buf", "BUFx2_ASAP7_75t_L", 324)
+    design.connect(reset, "reset_buf", "A")
+    design.connect("reset_low", "reset_buf", "Y")
+    inverter(design, "reset_inv", reset, "reset_high")
+
+    stages = ["pass_entry", "pass_mid", "pass_exit"]
+    for bit in range(2):
+        net = f"dac_in_data[{bit}]"
+        for stage in stages:
+            name = f"{stage}_data[{bit}]$_DFF_P_"
+            net = flop(design, name, "clk", "scan_en", net)
+            inverter(design, f"{stage}_inv_{bit}", net, f"{stage}_{bit}_d")
+            net = f"{stage}_{bit}_d"
+        design.cell(f"out_buf_{bit}", "BUFx2_ASAP7_75t_L", 324)
+        design.connect(net, f"out_buf_{bit}", "A")
+        design.connect(f"dac_out_data[{bit}]", f"out_buf_{bit}", "Y")
+
+    design.cell("entry_valid_gate", "AND2x2_ASAP7_75t_L", 486)
+    design.connect("dac_in_valid", "entry_valid_gate", "A")
+    design.connect("reset_low", "entry_valid_gate", "B")
+    design.connect("entry_valid_d", "entry_valid_gate", "Y")
+    net = flop(design, "pass_entry_valid$_SDFF_PP0_", "clk", "scan_en", "entry_valid_d")
+    for stage in ("mid", "exit"):
+        design.cell(f"{stage}_valid_gate", "NOR2x1_ASAP7_75t_L", 324)
+        design.connect(net, f"{stage}_valid_gate", "A")
+        design.connect("reset_high", f"{stage}_valid_gate", "B")
+        design.connect(f"{stage}_valid_d", f"{stage}_valid_gate", "Y")
+        net = flop(design, f"pass_{stage}_valid$_SDFF_PP0_", "clk", "scan_en", f"{stage}_valid_d")
+    inverter(design, "out_valid_inv", net, "dac_out_valid")
+    return design
+
+
+# FLAT TIMING
+# A tile module of two registers, sixteen copies at the top between a launch and a capture register each, and
+# a star of one resistor a pin for every net.
+OUTPUT_PINS = {"Y", "Q", "QN", "q"}  # q: the tile's output
+
+
+class Netlist:
+    def __init__(self, name, ports):
+        self.name = name
+        self.ports = ports
+        self.cells = []
+
+    def add(self, name, master, pins):
+        self.cells.append((name, master, pins))
+
+    def verilog(self, module=None):
+        def vname(name):
+            return f"\\{name} " if any(c in name for c in "[].") else name
+        lines = [f"module {module or self.name} ({', '.join(name for name, _ in self.ports)});"]
+        lines += [f"  {'input' if direction == 'I' else 'output'} {name};" for name, direction in self.ports]
+        nets = sorted({net for _, _, pins in self.cells for net in pins.values()} - {name for name, _ in self.ports})
+        lines += [f"  wire {vname(net)};" for net in nets]
+        for name, master, pins in self.cells:
+            connections = ", ".join(f".{pin}({vname(net)})" for pin, net in pins.items())
+            lines.append(f"  {master} {vname(name)} ({connections});")
+        lines += ["endmodule", ""]
+        return "\n".join(lines)
+
+    def spef(self, skip=()):
+        def sname(name):
+            return name.replace("[", "\\[").replace("]", "\\]").replace(".", "\\.")
+        nets = {}
+        for name, port_direction in self.ports:
+            nets.setdefault(name, []).append(("*P", name, port_direction))
+        for name, master, pins in self.cells:
+            for pin, net in pins.items():
+                direction = "O" if pin in OUTPUT_PINS else "I"
+                nets.setdefault(net, []).append(("*I", f"{sname(name)}:{pin}", direction))
+        lines = ['*SPEF "ieee 1481-1999"', f'*DESIGN "{self.name}"', '*DATE ""', '*VENDOR ""', '*PROGRAM "test"',
+                 '*VERSION "1"', '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"', "*DIVIDER /", "*DELIMITER :",
+                 "*BUS_DELIMITER []", "*T_UNIT 1 NS", "*C_UNIT 1 PF", "*R_UNIT 1 OHM", "*L_UNIT 1 HENRY", "", "*PORTS"]
+        lines += [f"{name} {direction}" for name, direction in self.ports]
+        for net, terms in nets.items():
+            if net in skip:
+                continue
+            node = f"{sname(net)}:0"
+            lines += ["", f"*D_NET {sname(net)} 0.002", "*CONN"]
+            lines += [f"{kind} {name} {direction}" for kind, name, direction in terms]
+            lines += ["*CAP", f"1 {node} 0.002", "*RES"]
+            lines += [f"{index} {name if kind == '*I' else sname(name)} {node} 20" for index, (kind, name, _) in enumerate(terms, 1)]
+            lines.append("*END")
+        lines.append("")
+        return "\n".join(lines)
+
+
+def flat_tile():
+    netlist = Netlist("tsc_tile", [("clk", "I"), ("d", "I"), ("q", "O")])
+    netlist.add("clk_buf", "BUFx4_ASAP7_75t_L", {"A": "clk", "Y": "clk_local"})
+    netlist.add("in_buf", "BUFx2_ASAP7_75t_L", {"A": "d", "Y": "d_buffered"})
+    netlist.add("first", "DFFHQNx1_ASAP7_75t_L", {"CLK": "clk_local", "D": "d_buffered", "QN": "first_qn"})
+    netlist.add("middle_inv", "INVx1_ASAP7_75t_L", {"A": "first_qn", "Y": "second_d"})
+    netlist.add("second", "DFFHQNx1_ASAP7_75t_L", {"CLK": "clk_local", "D": "second_d", "QN": "q"})
+    return netlist
+
+
+def flat_top():
+    ports = [("clk", "I"), ("din", "I")] + [(f"dout_{lane}", "O") for lane in range(16)]
+    netlist = Netlist("tsc_top", ports)
+    netlist.add("clk_root", "BUFx4_ASAP7_75t_L", {"A": "clk", "Y": "clk_tree"})
+    netlist.add("launch", "DFFHQNx1_ASAP7_75t_L", {"CLK": "clk_tree", "D": "din", "QN": "launch_qn"})
+    netlist.add("spread", "BUFx4_ASAP7_75t_L", {"A": "launch_qn", "Y": "tile_in"})
+    for lane in range(16):
+        tile = f"g_lane[{lane}].u_tile"
+        netlist.add(tile, "tsc_tile", {"clk": "clk_tree", "d": "tile_in", "q": f"tile_out_{lane}"})
+        netlist.add(f"capture_{lane}", "DFFHQNx1_ASAP7_75t_L",
+                    {"CLK": "clk_tree", "D": f"tile_out_{lane}", "QN": f"dout_{lane}"})
+    return netlist
+
+
+FLAT_SDC = """create_clock -name core_clk -period 740.7 [get_ports clk]
+set_clock_uncertainty -setup 22 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+set_input_delay 100 -clock core_clk [get_ports din]
+set_output_delay 100 -clock core_clk [get_ports dout_*]
+"""
+
+
 def main():
     folder = Path(sys.argv[1] if len(sys.argv) > 1 else ".")
     folder.mkdir(parents=True, exist_ok=True)
@@ -265,6 +402,15 @@ def main():
     small_tile.write(folder / "tile_routed.def", {"clk": "M3 ( 20508 0 ) ( 20508 20000 )"})
     tile_lef(folder / "tsc_tile.lef")
     top().write(folder / "top.def")
+    pass_top().write(folder / "pass.def")
+    tile_netlist, top_netlist = flat_tile(), flat_top()
+    (folder / "flat_tile.v").write_text(tile_netlist.verilog())
+    (folder / "flat_tile.spef").write_text(tile_netlist.spef())
+    (folder / "flat_tile_partial.spef").write_text(tile_netlist.spef(skip=("second_d",)))
+    (folder / "flat_tile_renamed.v").write_text(tile_netlist.verilog("tsc_tile_old"))
+    (folder / "flat_top.v").write_text(top_netlist.verilog())
+    (folder / "flat_top.spef").write_text(top_netlist.spef())
+    (folder / "flat.sdc").write_text(FLAT_SDC)
 
 
 if __name__ == "__main__":

@@ -205,6 +205,72 @@ bad no_sub_stage $tile <<< "rename sub1_d tmp1_d"
 run slack_missing_stage fail "no timed endpoint in stage sub" $checks/check_stage_slack.tcl $work/no_sub_stage.def $sdc
 run slack_missing_sdc fail "missing input" $checks/check_stage_slack.tcl $tile $work/nothing.sdc
 run slack_missing_spef fail "missing input" $checks/check_stage_slack.tcl $tile $sdc $work/nothing.spef
+bad clock_buffer $tile <<EOF
+add-cell clk_root BUFx4_ASAP7_75t_L 20000 1080
+term clk_root A clk
+term clk_root Y clk_spare
+EOF
+run slack_tree_good pass "" $checks/check_stage_slack.tcl $work/clock_buffer.def tests/checks/test_tile_tree.sdc
+
+# PASS-THROUGH
+pass=$work/pass.def
+passing="$checks/check_pass_through.tcl"
+run pass_good pass "" $passing $pass $settings
+run pass_missing_def fail "missing input" $passing $work/nothing.def $settings
+bad pass_two_registers $pass <<< "term 'pass_exit_data[0]\$_DFF_P_' D pass_entry_0_d"
+run pass_two_registers fail "dac_out_data[0] passes 2 registers, expected 3" $passing $work/pass_two_registers.def $settings
+bad pass_gate $pass <<< "master pass_mid_inv_1 NAND2x1_ASAP7_75t_L"
+run pass_through_gate fail "dac_out_data[1]: passes pass_mid_inv_1 (NAND2x1_ASAP7_75t_L)" $passing $work/pass_gate.def $settings
+bad pass_inverted $pass <<< "master pass_mid_inv_0 BUFx2_ASAP7_75t_L"
+run pass_inverted fail "dac_out_data[0] is the complement of dac_in_data[0]" $passing $work/pass_inverted.def $settings
+bad pass_swapped $pass <<EOF
+term 'pass_entry_data[0]\$_DFF_P_' D dac_in_data[1]
+term 'pass_entry_data[1]\$_DFF_P_' D dac_in_data[0]
+EOF
+run pass_bits_swapped fail "dac_out_data[0] comes from dac_in_data[1], not dac_in_data[0]" $passing $work/pass_swapped.def $settings
+bad pass_no_reset $pass <<EOF
+term mid_valid_gate B -
+master mid_valid_gate INVx1_ASAP7_75t_L
+EOF
+run pass_valid_no_reset fail "reset gates 0/1/0/1 from the output, expected 0/1/1/1" $passing $work/pass_no_reset.def $settings
+bad pass_gate_data $pass <<< "term exit_valid_gate B dac_in_valid"
+run pass_valid_gate_data fail "dac_out_valid: passes exit_valid_gate (NOR2x1_ASAP7_75t_L)" $passing $work/pass_gate_data.def $settings
+bad pass_no_port $pass <<< "rename dac_out_valid dac_valid_out"
+run pass_missing_port fail "no port dac_out_valid" $passing $work/pass_no_port.def $settings
+run pass_width fail "2 dac_out_data ports, expected 256" $passing $pass
+
+# FLAT TIMING
+# The check links from Liberty alone, which the layout tool does and OpenROAD does not.
+layout_tool=$(printf 'layout-tool:\n\t@echo $(firstword $(PNR))\n' | make -s --no-print-directory -f tools/tools.mk -f - layout-tool)
+flat="env OPENROAD=$layout_tool $checks/check_flat_timing.tcl"
+netlists="$work/flat_top.v $work/flat_top.spef $work/flat_tile.v"
+sed 's/-period 740.7/-period 100/' $work/flat.sdc > $work/flat_fast.sdc
+sed 's/-hold 8 /-hold 300 /' $work/flat.sdc > $work/flat_hold.sdc
+sed 's/g_lane\[15\]/g_lane[16]/' $work/flat_top.v > $work/flat_top_lane16.v
+run flat_setup_good pass "" $flat SS $netlists $work/flat_tile.spef $work/flat.sdc
+run flat_hold_good pass "" $flat FF $netlists $work/flat_tile.spef $work/flat.sdc
+run flat_setup_negative fail "SS setup WNS -193.9 ps" $flat SS $netlists $work/flat_tile.spef $work/flat_fast.sdc
+run flat_hold_negative fail "FF hold WNS -263.5 ps" $flat FF $netlists $work/flat_tile.spef $work/flat_hold.sdc
+run flat_unannotated fail "16 loaded drivers without parasitics" $flat SS $netlists $work/flat_tile_partial.spef $work/flat.sdc
+run flat_tile_missing fail "g_lane[0].u_tile is linked as tsc_tile, not as the tile module" \
+  $flat SS $work/flat_top.v $work/flat_top.spef $work/flat_tile_renamed.v $work/flat_tile.spef $work/flat.sdc
+run flat_lane_missing fail "no instance g_lane[15].u_tile" \
+  $flat SS $work/flat_top_lane16.v $work/flat_top.spef $work/flat_tile.v $work/flat_tile.spef $work/flat.sdc
+run flat_missing_spef fail "missing input" $flat SS $netlists $work/nothing.spef $work/flat.sdc
+run flat_typical_corner fail "usage" $flat TT $netlists $work/flat_tile.spef
+run flat_openroad fail "link failed" env OPENROAD=openroad $checks/check_flat_timing.tcl SS $netlists $work/flat_tile.spef $work/flat.sdc
+
+# The SPEF writer prints no verdict: a missing database must stop it with an error.
+INPUT=$work/nothing.odb OUTPUT=$work/spef_missing.v OUTPUT_SPEF=$work/spef_missing.spef \
+  $layout_tool -no_init -no_splash -threads 1 -exit $checks/write_spef.tcl > $work/spef_missing.log 2>&1
+status=$?
+if [ $status -ne 0 ] && grep -qF "missing input $work/nothing.odb" $work/spef_missing.log && [ ! -e $work/spef_missing.spef ]; then
+  passed=$((passed + 1))
+  printf 'ok     %-26s exit %d: %s\n' spef_missing_odb $status "$(grep -m1 'missing input' $work/spef_missing.log)"
+else
+  failed=$((failed + 1))
+  printf 'WRONG  %-26s expected an error on the missing database, exit %d\n' spef_missing_odb $status
+fi
 
 # LATENCY
 latency=$checks/check_latency.py

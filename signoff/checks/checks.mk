@@ -1,0 +1,44 @@
+# LAYOUT CHECKS
+# The rules read the flow's results as they stand and never build them, so that a check does not start the
+# flow. A missing result fails the check. Logs go to $(BUILD)/checks.
+CHECK_DIR = $(BUILD)/checks
+CHECK_TILE_VIEWS = $(BUILD)/tsc_tile/views
+CHECK_LEVELS = tsc_tile tsc_top
+
+.PHONY: check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-final-,$(CHECK_LEVELS))
+
+# FLAT TIMING
+# The top's netlist and parasitics are written afresh from its final database, and the tile's come from its
+# views. One session a corner: setup at SS, hold at FF. Both corners run before the rule fails.
+CHECK_FLAT_DIR = $(CHECK_DIR)/flat
+CHECK_FLAT_INPUTS = $(CHECK_FLAT_DIR)/tsc_top.v $(CHECK_FLAT_DIR)/tsc_top.spef \
+  $(CHECK_TILE_VIEWS)/tsc_tile.v $(CHECK_TILE_VIEWS)/tsc_tile.spef constraints/tsc_top_func.sdc
+
+check-flat-tsc_top:
+	@mkdir -p $(CHECK_FLAT_DIR)
+	@rm -f $(CHECK_FLAT_DIR)/tsc_top.v $(CHECK_FLAT_DIR)/tsc_top.spef
+	@INPUT=$(BUILD)/tsc_top/finish.odb OUTPUT=$(CHECK_FLAT_DIR)/tsc_top.v OUTPUT_SPEF=$(CHECK_FLAT_DIR)/tsc_top.spef \
+	  $(PNR) signoff/checks/write_spef.tcl > $(CHECK_FLAT_DIR)/write_spef.log 2>&1 \
+	  || { tail -n 20 $(CHECK_FLAT_DIR)/write_spef.log; echo "CHECK flat_timing FAIL - no top SPEF"; exit 1; }
+	@status=0; \
+	for corner in SS FF; do \
+	  log=$(CHECK_FLAT_DIR)/$$corner.log; \
+	  CHECK_ARGUMENTS="$$corner $(CHECK_FLAT_INPUTS)" $(PNR) signoff/checks/check_flat_timing.tcl > $$log 2>&1 \
+	    || status=1; \
+	  grep '^CHECK ' $$log || { tail -n 20 $$log; status=1; }; \
+	done; \
+	exit $$status
+
+# STAGE SLACK
+check-stage-slack:
+	signoff/checks/check_stage_slack.tcl $(BUILD)/tsc_tile/finish.def constraints/tsc_tile_func.sdc \
+	  $(CHECK_TILE_VIEWS)/tsc_tile.spef
+
+# PASS-THROUGH
+check-pass-through:
+	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef signoff/checks/check_pass_through.tcl $(BUILD)/tsc_top/finish.def
+
+# FINAL FLOORPLAN
+$(addprefix check-final-,$(CHECK_LEVELS)): check-final-%:
+	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/finish.def \
+	  signoff/checks/check_floorplan.tcl $* $(BUILD)/$*/finish.def final
