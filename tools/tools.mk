@@ -17,8 +17,10 @@ SYNTH_EFFORT ?= medium
 SYNTH = SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) $(SYNTH_SCRIPT)
 
 # LAYOUT
-# One session per stage; the stage script is the last word.
-PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+# One session per stage; the stage script is the last word. The repair on the routed database sources the
+# tool's own settings in PNR_REPAIR_SETTINGS.
+PNR_REPAIR_SETTINGS = tools/repair_settings.tcl
+PNR = PNR_REPAIR_SETTINGS=$(PNR_REPAIR_SETTINGS) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # SIMULATION AND EQUIVALENCE
 SIM = $(POPPY) sim
