@@ -56,7 +56,8 @@ tsc_top_SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.
 tsc_top_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/tsc_tile/views/tsc_tile.lef
 tsc_top_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_$(1).lib
 tsc_top_SCAN_CHAINS = 9
-tsc_top_LAST = finish
+tsc_top_STAGES = $(STAGES) eco
+tsc_top_LAST = eco
 tsc_top_VIEWS =
 tsc_top_STREAM = yes
 tsc_top_MACRO_GDS = $(BUILD)/tsc_tile/tsc_tile.gds $(BUILD)/tsc_top/fakeram_256x64.gds
@@ -158,7 +159,8 @@ clean-$(1):
 endef
 
 define stage_rules
-$(BUILD)/$(1)/$(2).sig: $(call stage_input,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call layout_inputs,$(1)) FORCE
+$(BUILD)/$(1)/$(2).sig: $(call stage_input,$(1),$(2)) $(call stage_script,$(1),$(2)) $(call layout_inputs,$(1)) \
+  $(if $(filter eco,$(2)),$(PNR_REPAIR_SETTINGS)) FORCE
 	$$(call sign,$(PNR_VERSION) $($(1)_SCAN_CHAINS))
 
 $(BUILD)/$(1)/$(2).odb $(if $(filter $(2),$(DEF_STAGES)),$(BUILD)/$(1)/$(2).def) &: $(BUILD)/$(1)/$(2).sig
@@ -196,7 +198,10 @@ $(foreach level,tsc_tile tsc_top,$(eval $(call level_rules,$(level))))
 $(BUILD)/tsc_top/fakeram_256x64.gds: flow/top/black_box.py $(KIT_DIR)/lef/fakeram_256x64.lef
 	$(PYTHON_EXE) flow/top/black_box.py --lef $(KIT_DIR)/lef/fakeram_256x64.lef --cell fakeram_256x64 --out $@
 
-$(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/grid.odb flow/top/bumps.tcl
+$(BUILD)/tsc_top/reports/power_sources.sig: $(BUILD)/tsc_top/grid.odb flow/top/bumps.tcl FORCE
+	$(call sign,$(PNR_VERSION))
+
+$(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/reports/power_sources.sig
 	$(call run,$(BUILD)/tsc_top/logs/bumps.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/grid.odb) REPORT=$@ \
 	  $(PNR) flow/top/bumps.tcl)
 

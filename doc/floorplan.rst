@@ -44,8 +44,8 @@ Tile outline
 ============
 
 The tile outline follows from its area at 62% final utilization, measured as
-placed standard-cell area with taps (fill and decap excluded) over the core
-area.
+standard-cell area with taps (fill and decap excluded) over the core area. The
+first outline came from the synthesized area:
 
 .. list-table::
    :header-rows: 1
@@ -63,11 +63,19 @@ area.
    * - core area at a 61.5% final target
      - 3753
 
+That die of 41.04 x 95.04 um ended at 60.4% after routing (run 6), because the
+growth after placement was smaller than allowed. The outline was then derived
+again from the routed tile: 2,248.7 um2 of cells plus 26 um2 of taps need
+3,669 um2 of core at 62%. The width was taken down by two 0.432 um steps, to
+40.608 um, which gives a core of 39.528 x 93.96 um (3,714 um2) and a routed
+utilization of 61.2% (run 9). A narrower die at 40.176 um reached 63.8%, over
+the target, and a lower one at 92.88 um made the top's east channel too
+narrow for the loop region.
+
 A tall shape keeps all pins on the edge that faces the spine, so the height is
-about 2.35 times the width. The die is snapped to 0.432 um in width and
+about 2.3 times the width. The die is snapped to 0.432 um in width and
 2.16 um in height, so that sites, rows and the M3 to M5 tracks line up with the
-top in both orientations (R0 and MX). The result is a die of 41.04 x 95.04 um
-with a core of 39.96 x 93.96 um (3754.6 um2, 348 rows of 740 sites).
+top in both orientations (R0 and MX).
 
 Tile pins are on the south edge: the 132 window bits on M3 in order across
 33 um, everything else on M5 between the power straps, and ``clk`` centred.
@@ -90,7 +98,7 @@ The die is exactly twice as wide as it is tall. The heights are budgeted first:
      - 95.04
      - odd lanes
    * - spine
-     - 9.72
+     - 8.37
      - ``dist_a``, ``dist_b``, ``dist_c``, the pass-through middle register,
        the coefficient bus registers
    * - north tile row (R0)
@@ -100,26 +108,29 @@ The die is exactly twice as wide as it is tall. The heights are budgeted first:
      - 3.24 (12 rows)
      - ``out_reg``, each tile's outputs above its column
    * - total
-     - 206.28
+     - 204.93
      -
 
-The width is then 412.56 um. The top's own cells and SRAMs need about
-20,000 um2 of core at 62%: about 4,200 um2 of placed cells, 450 um2 for the
-clock tree and hold repair, and 7,725 um2 for the eleven SRAMs. The tile
-footprints and their channels take the rest.
+The width is then 409.86 um. The top's own cells and SRAMs take 12,160 um2
+after routing: 4,437 um2 of cells with taps (run 9) and 7,725 um2 for the
+eleven SRAMs. At 62% they need 19,600 um2 of core, which the floorplan script
+adds to the tile footprints and their channels before it rounds the height up
+to whole rows. The routed top lands at 61.0% by the plan's definition
+(run 9). The first outline, from an estimate of 20,000 um2 and the taller
+tile, ended at 59.5%.
 
 - Tile ``K`` stands in column ``K/2``, even lanes north and odd lanes south, so
   that ``ddc_data`` runs west to east in bit order, each ``dist_b`` bit reaches
   its eleven windows within about three columns, and top scan chain ``j``
   stays in column ``j``.
-- Columns are 42.768 um apart, which leaves blocked channels of 1.728 um
+- Columns are 42.336 um apart, which leaves blocked channels of 1.728 um
   between tiles (at most 10 um allowed). The channels are left out of the
   utilization denominator.
 - The capture SRAMs stand in one column at the west edge, mirrored so that
   their pins face the 7 um west channel with the pass-through entry, the
   capture logic and the APB logic.
 - Snapshot bank 0 (MY) and bank 1 (R0, flush with the east edge) face a shared
-  13.2 um channel with the correlator, LMS, coefficient unit, register block
+  14.0 um channel with the correlator, LMS, coefficient unit, register block
   and pass-through exit.
 - Pins: ``adc_*`` and ``clk`` on the south edge, ``ddc_*`` on the north edge,
   both on M7; APB, resets, ``dac_in_*`` and scan inputs on the west edge and
@@ -149,7 +160,7 @@ about 50 ps per 100 um on M6 or M7, and a flop's clock-to-output about 60 to
      - up to about 200 over the north row
      - 400 ps output budget at the tile, of which the tile uses about 140
    * - pass-through, each of two legs
-     - 206 on M6
+     - about 200 on M6 and M7, a buffer in the spine halfway
      - one cycle
 
 The tile's input budget of 500 ps leaves the top about 250 ps for the spine
@@ -167,9 +178,15 @@ registers, the SRAM clock pins and the tile clock pins, allowing for the tile's
 insertion delay from its timing view. Port budgets count from the mean clock
 arrival at the port registers, so a balanced tree keeps about 190 ps of slack
 at ``ddc_data`` and ``dac_out_data`` after placement. The port registers must
-lie within 30 ps of the mean arrival. The SRAM clock pins are taken off the
-tree while it is built and hung on the register tree afterwards, because the
-tree builder would otherwise give the macros a tree of their own.
+lie within 30 ps of the mean arrival. The SRAM clock pins stay on their
+gated nets while the tree is built, and the tree builder puts a leaf beside
+each of them that is balanced with the registers. The capture SRAMs have a
+clock gate of their own, placed beside them at the west edge, while the gate of
+the capture flops stays with its enable logic.
+
+No cell can stand over a tile, so each pass-through leg of about 200 um gets
+its buffer in the spine, at the point that halves the leg's length. Unbuffered,
+such a leg reached 444 ps of slew at SS against the limit of 250 ps.
 
 Power grid
 ==========
@@ -188,14 +205,21 @@ Power grid
      - straps in the top's rows and over the SRAMs
    * - M8
      - --
-     - pairs of 0.96 um at 5.65 um pitch, dropping via stacks onto the tiles'
-       M5 straps
+     - pairs of 0.96 um on a lattice of fifteen steps from band middle to spine
+       middle, without the pair on each side of the spine, dropping via
+       stacks of at most six cut rows onto the tiles' M5 straps
    * - M9
      - --
      - pairs of 2.0 um at 8 um pitch
 
 VDD and VSS bumps each stand on a 30 um square array, VSS offset by half a
-pitch, and are modelled as 10 um feed points on the M9 straps. The static drop
+pitch, with both arrays together centred on the die, and are modelled as 10 um
+feed points on the M9 straps. The via stacks keep six cut rows, because a
+full stack under a 0.96 um strap gives M6 and M7 pads wider than the 0.64 um
+that the rules allow. The pairs beside the spine are left out because their
+stacks stood where the pass-through legs and the tile pin wires turn into the
+spine, and the router could not finish there. Stacked SRAMs stand 0.576 um
+apart, so that the pins at their shared corners can be reached. The static drop
 limit of 3% per rail is shared as 0.5% inside the tile and 2.5% at the top. The
 flow's own analysis gave 0.15 to 0.17% in the tile at 31 mW and 1.7% (VDD) and
 1.9% (VSS) at the top for an assumed 1.02 W; both figures are estimates that

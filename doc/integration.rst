@@ -68,7 +68,7 @@ Power
 =====
 
 The block is fed from VDD and VSS bumps on a 30 um square array, VSS offset by
-half a pitch, landing on the M9 straps. M8 and M9 carry power only; signals use
+half a pitch and both arrays centred on the die, landing on the M9 straps. M8 and M9 carry power only; signals use
 M1 to M7. The static drop inside the block is held to 2.5% at the top and 0.5%
 in each tile.
 

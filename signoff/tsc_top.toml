@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/tsc_top/synth.v"
-def = "build/tsc_top/finish.def"
+def = "build/tsc_top/eco.def"
 gds = "build/tsc_top/tsc_top.gds"
 
 [[mode]]

@@ -3,7 +3,7 @@ source flow/common/open.tcl
 # OUTLINE
 # The die is a whole number of 0.432 um steps wide and 2.16 um steps high, so that sites, rows and the
 # M3, M4 and M5 tracks line up with the top's in both orientations (R0, MX).
-set die_width 41.04
+set die_width 40.608
 set die_height 95.04
 set margin 0.54
 initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \

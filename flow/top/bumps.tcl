@@ -2,8 +2,9 @@ source flow/common/open.tcl
 
 # BUMPS
 # VDD and VSS bumps each stand on a 30 um square array, the VSS array half a step off in x and y, so that the
-# nearest bumps are 21 um apart. A bump feeds its net at the pad's 10 um square: the sign-off takes three
-# points on every M9 strap of the net under the pad.
+# nearest bumps are 21 um apart. The two arrays together are centred on the die, which keeps the outer VSS rows
+# from lying a whole pitch further from one edge than from the other. A bump feeds its net at the pad's 10 um
+# square: the sign-off takes three points on every M9 strap of the net under the pad.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
@@ -26,13 +27,16 @@ foreach net {VDD VSS} {
 }
 
 set text "\[power\]\n"
-foreach net {VDD VSS} shift {0.25 0.75} {
+set half_pitch [expr {$bump_pitch / 2}]
+set first_x [expr {($die_width - floor(($die_width - $pad) / $half_pitch) * $half_pitch) / 2}]
+set first_y [expr {($die_height - floor(($die_height - $pad) / $half_pitch) * $half_pitch) / 2}]
+foreach net {VDD VSS} shift {0 1} {
   set points {}
   set bumps 0
-  for {set i 0} {($i + $shift) * $bump_pitch + $pad / 2 <= $die_width} {incr i} {
-    for {set j 0} {($j + $shift) * $bump_pitch + $pad / 2 <= $die_height} {incr j} {
-      set x [expr {($i + $shift) * $bump_pitch}]
-      set y [expr {($j + $shift) * $bump_pitch}]
+  for {set i 0} {$first_x + ($i + $shift / 2.0) * $bump_pitch + $pad / 2 <= $die_width} {incr i} {
+    for {set j 0} {$first_y + ($j + $shift / 2.0) * $bump_pitch + $pad / 2 <= $die_height} {incr j} {
+      set x [expr {$first_x + ($i + $shift / 2.0) * $bump_pitch}]
+      set y [expr {$first_y + ($j + $shift / 2.0) * $bump_pitch}]
       set fed 0
       foreach strap [dict get $straps $net] {
         lassign $strap x0 x1 y0 y1

@@ -33,7 +33,7 @@ if {$tile_gap > 2.0} { error "tile channel of $tile_gap um is wider than 2 um" }
 # tile footprints and their blocked channels, and is exactly twice as wide as tall and a whole number of rows
 # high. From the south edge: band (in_reg), tile row (MX), spine, tile row (R0), band (out_reg). The bands are
 # 12 rows each and the spine takes the rest; the row next to each tile stays empty.
-set top_area 20000.0
+set top_area 19600.0
 set row_height 0.27
 set footprint [expr {16 * $tile_step * $tile_height}]
 set rows [expr {int(ceil(sqrt(($top_area + $footprint) / 2) / $row_height))}]

@@ -17,7 +17,7 @@ CHECK_FLAT_INPUTS = $(CHECK_FLAT_DIR)/tsc_top.v $(CHECK_FLAT_DIR)/tsc_top.spef \
 check-flat-tsc_top:
 	@mkdir -p $(CHECK_FLAT_DIR)
 	@rm -f $(CHECK_FLAT_DIR)/tsc_top.v $(CHECK_FLAT_DIR)/tsc_top.spef
-	@INPUT=$(BUILD)/tsc_top/finish.odb OUTPUT=$(CHECK_FLAT_DIR)/tsc_top.v OUTPUT_SPEF=$(CHECK_FLAT_DIR)/tsc_top.spef \
+	@INPUT=$(BUILD)/tsc_top/$(tsc_top_LAST).odb OUTPUT=$(CHECK_FLAT_DIR)/tsc_top.v OUTPUT_SPEF=$(CHECK_FLAT_DIR)/tsc_top.spef \
 	  $(PNR) signoff/checks/write_spef.tcl > $(CHECK_FLAT_DIR)/write_spef.log 2>&1 \
 	  || { tail -n 20 $(CHECK_FLAT_DIR)/write_spef.log; echo "CHECK flat_timing FAIL - no top SPEF"; exit 1; }
 	@status=0; \
@@ -31,14 +31,14 @@ check-flat-tsc_top:
 
 # STAGE SLACK
 check-stage-slack:
-	signoff/checks/check_stage_slack.tcl $(BUILD)/tsc_tile/finish.def constraints/tsc_tile_func.sdc \
+	signoff/checks/check_stage_slack.tcl $(BUILD)/tsc_tile/$(tsc_tile_LAST).def constraints/tsc_tile_func.sdc \
 	  $(CHECK_TILE_VIEWS)/tsc_tile.spef
 
 # PASS-THROUGH
 check-pass-through:
-	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef signoff/checks/check_pass_through.tcl $(BUILD)/tsc_top/finish.def
+	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef signoff/checks/check_pass_through.tcl $(BUILD)/tsc_top/$(tsc_top_LAST).def
 
 # FINAL FLOORPLAN
 $(addprefix check-final-,$(CHECK_LEVELS)): check-final-%:
-	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/finish.def \
-	  signoff/checks/check_floorplan.tcl $* $(BUILD)/$*/finish.def final
+	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
+	  signoff/checks/check_floorplan.tcl $* $(BUILD)/$*/$($*_LAST).def final

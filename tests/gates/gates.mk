@@ -4,7 +4,7 @@
 BUILD ?= build
 GATES_DIR = $(BUILD)/gates
 GATES_TILE_NETLIST ?= $(BUILD)/tsc_tile/views/tsc_tile.v
-GATES_TOP_DB ?= $(BUILD)/tsc_top/finish.odb
+GATES_TOP_DB ?= $(BUILD)/tsc_top/$(tsc_top_LAST).odb
 GATES_CELL_DIR ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATES_MACROS = $(abspath tb/models/fakeram_256x64.v tb/models/ICGx1_ASAP7_75t_L.v)
 GATES_TIMEOUT ?= 600
