@@ -205,6 +205,11 @@ $(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/reports/power_sour
 	$(call run,$(BUILD)/tsc_top/logs/bumps.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/grid.odb) REPORT=$@ \
 	  $(PNR) flow/top/bumps.tcl)
 
+# The README's picture of the routed top, committed with its generator.
+.PHONY: picture
+picture: $(BUILD)/tsc_top/tsc_top.gds flow/common/picture.py
+	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/tsc_top/tsc_top.gds doc/tsc_top.png 800 400
+
 # The top's sign-off configuration includes the bump list, so the level's target builds it.
 tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
 

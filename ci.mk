@@ -136,3 +136,22 @@ $(1)-equiv: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/synth.v
 endef
 
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(call equiv_rules,$(level))))
+
+# SIGN-OFF
+# make signoff builds every level to GDS from whatever build/ holds (from nothing in a fresh checkout), runs
+# the gate-level tests and the layout checks, and then the whole sign-off of each level, tile first, with the
+# figures recorded in runs/signoff.csv. It runs outside CI, and every step runs even when one before fails.
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)
+	@mkdir -p $(BUILD)/signoff
+	@status=0; \
+	for target in $(GATES_TARGETS) $(CI_LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level \
+	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
+	  tail -n 1 $(BUILD)/signoff/$$level.log; \
+	done; \
+	exit $$status

@@ -33,20 +33,11 @@ foreach port [$block getBTerms] {
 puts "eco: $restored input port buffers restored"
 
 # SLEW ON THE PASS-THROUGH LEGS
-# The legs keep their buffers from the global stage. A half leg that the router led round obstacles can end a
-# little over the slew limit: those within 10% of it are opened to the design repair, which covers the
-# difference between this extraction and sign-off's.
-set slew_limit 250.0
+# The legs keep their buffers from the global stage, but a half leg that the router led round obstacles can end
+# over the slew limit, so they are opened to the design repair here.
 set legs 0
 foreach net [$block getNets] {
   if {![$net isDoNotTouch]} continue
-  set worst 0.0
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal]} continue
-    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
-    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-  }
-  if {$worst < 0.9 * $slew_limit} continue
   unset_dont_touch [get_nets [$net getName]]
   incr legs
 }
@@ -54,11 +45,12 @@ puts "eco: $legs pass-through half legs opened to repair"
 
 # REPAIR
 # The layout tool's own settings for this repair come from its configuration. A long wire alone is no reason
-# to buffer here: the repair would otherwise cut about a thousand routed nets and reroute most of the die.
+# to buffer here: the repair would otherwise cut about a thousand routed nets and reroute most of the die. The
+# 20% slew margin covers what the reroute adds: after one round with 10%, two nets came out 40 to 60 ps over.
 if {[info exists ::env(PNR_REPAIR_SETTINGS)] && $::env(PNR_REPAIR_SETTINGS) ne ""} {
   source $::env(PNR_REPAIR_SETTINGS)
 }
-repair_design -slew_margin 10 -max_wire_length 1000
+repair_design -slew_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin $setup_margin -skip_remap
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin $hold_margin
@@ -66,8 +58,19 @@ set_dont_use $kit_dont_use
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
+detailed_route -output_drc $reports/eco_drc.rpt
+check_wiring
 
-# DETAILED ROUTE
+# SECOND ROUND
+# Slew is read again on the new wires, and what the reroute pushed over the margin is repaired once more.
+extract_parasitics -ext_model_file $kit_rcx_rules -for_timing
+read_constraints
+report_check_types -max_slew -violators
+global_route -start_incremental
+repair_design -slew_margin 20 -max_wire_length 1000
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
 detailed_route -output_drc $reports/eco_drc.rpt
 check_wiring
 
