@@ -153,5 +153,6 @@ Second round
        charged to the 330 and 370 ps. One balanced tree serves the port
        registers and the rest; the insertion delay and any hold padding go into
        the integration notes.
-     - still open: the routed top (run 7) meets setup and hold in the flow;
-       sign-off ``clocks`` and ``slack`` at the top are not run yet
+     - sign-off ``clocks`` and ``slack`` on the routed top of run 9 (port
+       register arrivals within 17 ps, setup and hold met at SS, TT and FF in
+       both modes); the run after the ECO stage has not repeated them

@@ -90,3 +90,23 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 116 (74 counted by the router's last pass)
      - --
      - ``05-top-back-end.rst``
+   * - 8
+     - top
+     - finish, buffered pass-through legs, grid and SRAM spacing mended
+     - +42.6 (extracted)
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0
+     - 4,300
+     - ``06-top-clean-routing.rst``
+   * - 9
+     - both
+     - eco, outline derived from run 8 (tile 40.608 x 95.04 um, top 409.86 x 204.93 um)
+     - tile +56.4, top +43.2 (sign-off)
+     - 0
+     - tile +6.4, top +6.8 (sign-off, FF)
+     - 0
+     - 0
+     - tile 2248.7 (61.2%), top 4356 (61.0%)
+     - ``07-outline-and-eco.rst``
