@@ -141,6 +141,9 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(cal
 # make signoff builds every level to GDS from whatever build/ holds (from nothing in a fresh checkout), runs
 # the gate-level tests and the layout checks, and then the whole sign-off of each level, tile first, with the
 # figures recorded in runs/signoff.csv. It runs outside CI, and every step runs even when one before fails.
+# A whole run takes one job: each gate-level build of the testbench takes about 32 GB, and two side by side
+# were killed for memory.
+SIGNOFF_FULL_JOBS = 1
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)
@@ -150,7 +153,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$$level \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --record --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
 	done; \
