@@ -20,6 +20,8 @@ SYNTH = SYNTH_EFFORT=$(SYNTH_EFFORT) $(GATESYN) $(SYNTH_SCRIPT)
 # One session per stage; the stage script is the last word. The repair on the routed database sources the
 # tool's own settings in PNR_REPAIR_SETTINGS.
 PNR_REPAIR_SETTINGS = tools/repair_settings.tcl
+# The layout tool's program alone, for scripts that start it themselves.
+PNR_EXE = $(LAYPNR)
 PNR = PNR_REPAIR_SETTINGS=$(PNR_REPAIR_SETTINGS) $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 
 # SIMULATION AND EQUIVALENCE
