@@ -241,7 +241,7 @@ run pass_width fail "2 dac_out_data ports, expected 256" $passing $pass
 
 # FLAT TIMING
 # The check links from Liberty alone, which the layout tool does and OpenROAD does not.
-layout_tool=$(printf 'layout-tool:\n\t@echo $(firstword $(PNR))\n' | make -s --no-print-directory -f tools/tools.mk -f - layout-tool)
+layout_tool=$(printf 'layout-tool:\n\t@echo $(PNR_EXE)\n' | make -s --no-print-directory -f tools/tools.mk -f - layout-tool)
 flat="env OPENROAD=$layout_tool $checks/check_flat_timing.tcl"
 netlists="$work/flat_top.v $work/flat_top.spef $work/flat_tile.v"
 sed 's/-period 740.7/-period 100/' $work/flat.sdc > $work/flat_fast.sdc
