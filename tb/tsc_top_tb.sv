@@ -31,6 +31,11 @@ module tsc_top_tb;
   localparam int STIM_CONST  = 3;
   localparam int STIM_GOLDEN = 4;
 
+  // Booth digit cases of c1, c2 and c3 (+2 and -2 in every digit) that the coefficients can take. Of the
+  // 84 per lane, 8 never occur: digit 0 has no +2, c2 is never 2 mod 4, and the top digits of c2 and c3
+  // stay inside their sign extension.
+  localparam int BOOTH_CASES = 76 * LANES;
+
   // half-band and subfilter coefficients, scale 2^-12
   localparam longint H1 = 2528;
   localparam longint H2 = -636;
@@ -172,6 +177,11 @@ module tsc_top_tb;
   bit          alt_live;
   int          alt_end;
   logic [16*LANES-1:0] alt_exp;
+
+  // Booth digit cases reached by the sets sampled while booth_on is set
+  bit          booth_on;
+  bit          booth_seen [LANES][3][17][2];
+  int          booth_count;
 
   // snapshot banks and correlator results
   logic [16*LANES-1:0] bank [2][256];
@@ -356,6 +366,60 @@ module tsc_top_tb;
         all_zero = 0;
     end
     nxt_zero = all_zero;
+  endfunction
+
+  // BOOTH DIGIT CASES
+
+  // radix-4 Booth digit at a position, from bits 2i+1, 2i and 2i-1
+  function automatic int booth_digit(longint value, int position);
+    logic [34:0] bits;
+    bits = {value[33:0], 1'b0};
+    case (bits[2*position +: 3])
+      3'b011:  return 2;
+      3'b100:  return -2;
+      default: return 0;
+    endcase
+  endfunction
+
+  // cases of one lane's set not reached yet, recorded when mark is set
+  function automatic int booth_fresh(int lane, longint prior, longint own, longint later, bit mark);
+    longint coef [3];
+    int fresh;
+    coef[0] = own;
+    coef[1] = 2 * own * later + 2 * prior * own - own * own;
+    coef[2] = own * later - prior * own;
+    fresh = 0;
+    /* verilator unroll_disable */
+    for (int m = 0; m < 3; m++)
+      for (int position = 0; position < ((m == 0) ? 8 : 17); position++) begin
+        int digit;
+        digit = booth_digit(coef[m], position);
+        if (digit != 0 && !booth_seen[lane][m][position][digit > 0]) begin
+          fresh = fresh + 1;
+          if (mark) begin
+            booth_seen[lane][m][position][digit > 0] = 1;
+            booth_count = booth_count + 1;
+          end
+        end
+      end
+    return fresh;
+  endfunction
+
+  // new cases of a trial set over a planned one
+  function automatic int booth_gain(longint base [LANES], longint trial [LANES]);
+    int gain;
+    gain = 0;
+    /* verilator unroll_disable */
+    for (int k = 0; k < LANES; k++) begin
+      int left;
+      int right;
+      left = (k + LANES - 1) % LANES;
+      right = (k + 1) % LANES;
+      if (trial[left] != base[left] || trial[k] != base[k] || trial[right] != base[right])
+        gain = gain + booth_fresh(k, trial[left], trial[k], trial[right], 0)
+                    - booth_fresh(k, base[left], base[k], base[right], 0);
+    end
+    return gain;
   endfunction
 
   // output vector for edge c from the in_reg vectors loaded at c-17, c-16 and c-15
@@ -545,6 +609,9 @@ module tsc_top_tb;
       for (int k = 0; k < LANES; k++)
         snap_skew[k] = skew[k];
       next_set_from_skews();
+      if (booth_on)
+        for (int k = 0; k < LANES; k++)
+          void'(booth_fresh(k, snap_skew[(k + LANES - 1) % LANES], snap_skew[k], snap_skew[(k + 1) % LANES], 1));
     end
     capture_edge();
   endfunction
@@ -2003,9 +2070,90 @@ module tsc_top_tb;
     end
   endtask
 
+  function automatic bit reachable(longint value);
+    return value >= -32768 && value <= 32767;
+  endfunction
+
+  // Overrides aimed at the Booth digit cases that the loop has not reached. A write lands after the
+  // sampling edge and before the next update, which adds its own change, so the value written is the
+  // target less that change. The change is known because bank p - 1 is closed when period p starts.
+  // Pairs of full-scale writes to neighbouring lanes reach the top digits of c3.
+  task automatic aim_overrides(int first_period, int last_period);
+    longint fixed [28];
+    fixed = '{32767, -32768, 32766, -32767, 30000, -30000, 24576, -24577, 20000, -20000, 16384, -16385,
+              12000, -12000, 8192, -8193, 4096, -4097, 21845, -21846, 10922, -10923, 6, -6, 2, -2, 1, -1};
+    /* verilator unroll_disable */
+    for (int p = first_period; p < last_period && booth_count < BOOTH_CASES; p++) begin
+      int slot;
+      longint q [LANES];
+      longint change [LANES];
+      longint ahead [LANES];
+      wait_j(256 * p + 67);
+      slot = (p + 1) % 2;
+      /* verilator unroll_disable */
+      for (int k = 0; k < LANES; k++)
+        q[k] = r_ok[slot] ? (r_slot[slot][k] >>> step) : 0;
+      /* verilator unroll_disable */
+      for (int k = 0; k < LANES; k++) begin
+        change[k] = q[k] - q[(k + LANES - 1) % LANES];
+        ahead[k] = sat16(skew[k] + change[k]);
+      end
+
+      // as many writes as end clear of the update edge, each pair counted as two
+      while (jnow() + core_span_max + 6 < 256 * (p + 1) + 32) begin
+        longint trial [LANES];
+        longint best [LANES];
+        int best_score;
+        bit pairs;
+        best_score = 0;
+        best = ahead;
+        pairs = (jnow() + 2 * core_span_max + 6 < 256 * (p + 1) + 32);
+        /* verilator unroll_disable */
+        for (int lane = 0; lane < LANES; lane++) begin
+          /* verilator unroll_disable */
+          for (int c = 0; c < 40; c++) begin
+            int score;
+            trial = ahead;
+            trial[lane] = (c < 28) ? fixed[c] : longint'($urandom_range(65535)) - 32768;
+            score = 2 * booth_gain(ahead, trial);
+            if (score > best_score && reachable(trial[lane] - change[lane])) begin
+              best_score = score;
+              best = trial;
+            end
+          end
+          /* verilator unroll_disable */
+          for (int c = 0; c < 8 && pairs; c++) begin
+            int other;
+            int score;
+            other = (lane + 1 + c[2]) % LANES;
+            trial = ahead;
+            trial[lane] = c[0] ? 32767 : -32768;
+            trial[other] = c[1] ? 32767 : -32768;
+            score = booth_gain(ahead, trial);
+            if (score > best_score && reachable(trial[lane] - change[lane]) && reachable(trial[other] - change[other])) begin
+              best_score = score;
+              best = trial;
+            end
+          end
+        end
+        if (best_score == 0)
+          break;
+        /* verilator unroll_disable */
+        for (int k = 0; k < LANES; k++)
+          if (best[k] != ahead[k]) begin
+            wr(skew_addr(k), 32'(best[k] - change[k]));
+            ahead[k] = best[k];
+          end
+      end
+    end
+  endtask
+
   task automatic run_override();
     int g;
-    watchdog_ns = 8000.0;
+    int p;
+    int held;
+    int lane;
+    watchdog_ns = 17000.0;
     stim_mode = STIM_TONE;
     start_up();
 
@@ -2071,7 +2219,55 @@ module tsc_top_tb;
     rd(skew_addr(0));
     if (!last_ok)
       fail("override: bank 18 was not usable");
+
+    // COEFFICIENT VARIETY
+    // Random full-scale input with STEP = 7 moves every skew by thousands each period, and aimed
+    // overrides add the Booth digit cases still missing.
     wait_j(256 * 20 + 200);
+    random_from = e0_cyc + 256 * 21;
+    random_to = 1 << 30;
+    booth_on = 1;
+    wr_safe(REG_STEP, 7);
+    aim_overrides(22, 70);
+    booth_on = 0;
+    $display("override: %0d of %0d Booth digit cases reached by period %0d", booth_count, BOOTH_CASES, jnow() / 256 + 1);
+    if (booth_count < BOOTH_CASES)
+      fail($sformatf("override: only %0d of %0d Booth digit cases reached", booth_count, BOOTH_CASES));
+
+    // CORRELATOR HELD
+    // A gap spoils bank p and LOOP_EN is off from period p + 1 into p + 5, so nothing is applied after
+    // the update from bank p - 1 until bank p + 6 is. CORR keeps bank p - 1's results meanwhile.
+    p = jnow() / 256 + 1;
+    gap_from[1] = e0_cyc + 256 * p + 100;
+    gap_to[1] = gap_from[1];
+    gap_count = 2;
+    wait_j(256 * (p + 1) + 40);
+    held = updates;
+    wr(REG_CTRL, 0);
+    rd(REG_LOOP_STATUS);
+    lane = 0;
+    while (lane < LANES && jnow() + core_span_max + 20 < 256 * (p + 5)) begin
+      rd(corr_addr(lane));
+      lane = lane + 1;
+    end
+    wait_j(256 * (p + 5) + 8);
+    wr(REG_CTRL, 1);
+    if (x_t1 - e0_cyc >= 256 * (p + 6))
+      fail("bench schedule: LOOP_EN set again too late");
+    while (lane < LANES && jnow() + core_span_max + 10 < 256 * (p + 8) + 32) begin
+      rd(corr_addr(lane));
+      lane = lane + 1;
+    end
+    if (lane < LANES)
+      fail($sformatf("bench schedule: only %0d CORR reads fit while the correlator was held", lane));
+    wait_j(256 * (p + 8) + 40);
+    if (updates != held + 1 || last_update_cyc != e0_cyc + 256 * (p + 8) + 32)
+      fail($sformatf("override: %0d updates after bank %0d, the schedule gives one from bank %0d", updates - held, p - 1, p + 6));
+    rd(REG_LOOP_STATUS);
+    rd(corr_addr(0));
+    rd(corr_addr(LANES - 1));
+    rd(skew_addr(1));
+    wait_j(256 * (p + 9) + 100);
   endtask
 
   // MAIN
@@ -2191,6 +2387,14 @@ module tsc_top_tb;
     tone_phase = '{0.3, 1.9, 4.1};
     golden_cycles = 0;
     golden_on = 0;
+    booth_on = 0;
+    booth_count = 0;
+    for (int k = 0; k < LANES; k++)
+      for (int m = 0; m < 3; m++)
+        for (int position = 0; position < 17; position++) begin
+          booth_seen[k][m][position][0] = 0;
+          booth_seen[k][m][position][1] = 0;
+        end
 
     x_rdata = 0;
     x_err = 0;
