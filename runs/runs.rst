@@ -110,3 +110,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - tile 2248.7 (61.2%), top 4356 (61.0%)
      - ``07-outline-and-eco.rst``
+   * - 10
+     - both
+     - gds and eco, run 9's flow rebuilt from an empty build folder at commit ``5def5a2`` (and by CI at four threads in every stage)
+     - tile +52.6, top +40.3 (flow reports); flat check SS +40.3
+     - 0
+     - tile +12.7, top +13.4 (flow reports); flat check FF +6.3
+     - 0
+     - 0
+     - as run 9
+     - ``10-rebuild-and-signoff.rst``
