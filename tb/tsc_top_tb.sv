@@ -30,6 +30,7 @@ module tsc_top_tb;
   localparam int STIM_RANDOM = 2;
   localparam int STIM_CONST  = 3;
   localparam int STIM_GOLDEN = 4;
+  localparam int STIM_TIES   = 5;
 
   // Booth digit cases of c1, c2 and c3 (+2 and -2 in every digit) that the coefficients can take. Of the
   // 84 per lane, 8 never occur: digit 0 has no +2, c2 is never 2 mod 4, and the top digits of c2 and c3
@@ -47,6 +48,43 @@ module tsc_top_tb;
   localparam longint B1 = -16;
   localparam longint B2 = 8640;
   localparam longint B3 = -2079;
+
+  // ROUNDING TIE WINDOWS
+  // With SKEW[7], SKEW[8] and SKEW[9] at 300, 1201 and -450, lane 8 has c1 = 1201, c2 = -1802701 and
+  // c3 = -900750. Each row of TIE_WINDOW, as x(m-5) .. x(m+5), then puts S mod 2^53 at 2^52 plus the
+  // offset noted beside it, and each row of TIE_STEP moves S by a whole multiple of 2^53. The rows are a
+  // reduced lattice basis of the windows for that set, so any sum of steps keeps the fraction and only
+  // moves the quotient. c2 has Booth digits 9 and 10 set, so its rows reach the low bits below the tie.
+  localparam int TIE_LANE = 8;
+  localparam longint TIE_SKEW [3] = '{300, 1201, -450};        // SKEW[7], SKEW[8], SKEW[9]
+  localparam longint TIE_C1 = 1201;
+  localparam longint TIE_C2 = -1802701;
+  localparam longint TIE_C3 = -900750;
+
+  localparam int TIE_WINDOW [11][11] = '{
+    '{   -9,    14,   -88,   331, -1000,   -38,  1050,  -335,   107,   -22,     1},   // exact tie
+    '{   -1,    -4,    63,  -203,   622,    21,  -644,   213,   -70,    16,     6},   // + 1
+    '{   11,   -11,    83,  -252,   799,    32,  -835,   273,   -86,    17,    -4},   // + 2^5
+    '{   -2,    -9,    35,  -128,   359,    14,  -374,   129,   -40,    11,     5},   // + 2^19
+    '{    5,    -2,   -31,    92,  -278,   -14,   296,   -87,    23,    -6,     6},   // + 2^20
+    '{   -2,    16,   -82,   234,  -701,   -33,   738,  -239,    72,    -6,     7},   // + 2^27
+    '{    8,    17,   -67,   212,  -625,   -32,   663,  -205,    63,   -12,     1},   // + 2^30
+    '{   -3,     4,   -24,    90,  -258,    -5,   265,   -95,    30,     2,     8},   // + 2^31
+    '{   -6,     2,   -45,   148,  -468,   -18,   477,  -156,    46,   -12,    -6},   // + 2^41
+    '{    4,    -5,     6,   -20,    89,     9,   -75,    29,    -4,     1,     3},   // + 2^42
+    '{    1,    10,   -49,   173,  -497,   -26,   522,  -174,    59,   -12,    -8}};  // + 2^51
+
+  localparam int TIE_STEP [10][11] = '{
+    '{    3,     2,    -1,    -7,    -6,     8,    -4,    -3,    -3,     1,    -9},
+    '{    6,    -6,    -4,     9,    -9,     1,    -8,     8,   -11,     1,    -3},
+    '{   12,    -3,    -2,     0,    -5,   -11,    -8,    -7,     4,     1,    -5},
+    '{    4,    -7,     3,   -10,    -3,   -12,    -2,    -9,    -8,    -7,     3},
+    '{   -6,     7,     5,    -3,     1,     3,     2,    -1,     3,    13,     2},
+    '{  -13,     2,    -9,    -5,    -9,     6,    -7,     1,    -4,    -2,     5},
+    '{    4,     5,    -3,     4,     7,    -2,     2,   -13,   -13,    -1,     5},
+    '{  -13,     1,     1,     7,    -2,     2,     0,    12,     0,     4,   -10},
+    '{   -7,   -16,    -3,     3,     2,     6,     5,    12,     1,     1,     0},
+    '{   -6,    -7,    11,    16,     4,     9,    -2,    -7,     1,     6,     5}};
 
   // DEVICE UNDER TEST
 
@@ -221,6 +259,9 @@ module tsc_top_tb;
   real         tone_amp [3];
   real         tone_omega [3];
   real         tone_phase [3];
+  int          tie_vectors;                    // rounding tie windows offered
+  int          tie_exact [2];                  // of them exact ties, by quotient parity
+  int          tie_near;
 
   // golden stream
   logic [12*LANES:0]   golden_in [3000];
@@ -285,7 +326,7 @@ module tsc_top_tb;
     return longint'($signed(vector[16*lane +: 16]));
   endfunction
 
-  function automatic logic [15:0] tile_output(logic [131:0] window, longint c1, longint c2, longint c3);
+  function automatic logic signed [127:0] tile_sum(logic [131:0] window, longint c1, longint c2, longint c3);
     longint x [11];
     longint up;
     longint um;
@@ -304,10 +345,6 @@ module tsc_top_tb;
     logic signed [127:0] wide_p3;
     logic signed [127:0] wide_c2;
     logic signed [127:0] wide_d2;
-    logic signed [127:0] sum;
-    logic signed [127:0] quotient;
-    logic signed [127:0] rest;
-    logic signed [127:0] half;
 
     for (int i = 0; i < 11; i++)
       x[i] = longint'($signed(window[12*i +: 12]));
@@ -334,9 +371,16 @@ module tsc_top_tb;
     wide_p3 = p3;
     wide_c2 = c2;
     wide_d2 = d2;
-    sum = (wide_x <<< 57) - (wide_p1 <<< 17) + wide_c2 * wide_d2 + (wide_p3 <<< 13);
+    return (wide_x <<< 57) - (wide_p1 <<< 17) + wide_c2 * wide_d2 + (wide_p3 <<< 13);
+  endfunction
 
-    // one rounding, ties to even, then saturation
+  // one rounding, ties to even, then saturation
+  function automatic logic [15:0] tile_output(logic [131:0] window, longint c1, longint c2, longint c3);
+    logic signed [127:0] sum;
+    logic signed [127:0] quotient;
+    logic signed [127:0] rest;
+    logic signed [127:0] half;
+    sum = tile_sum(window, c1, c2, c3);
     half = 128'sd1 <<< 52;
     quotient = sum >>> 53;
     rest = sum - (quotient <<< 53);
@@ -761,6 +805,47 @@ module tsc_top_tb;
     return vector;
   endfunction
 
+  // Lane 8 window on a rounding tie or next to one, all other samples zero. Even vectors take the
+  // exact tie and odd ones the offsets in turn; random steps vary the quotient, and a negated window
+  // sits the same offset below the tie.
+  function automatic logic [12*LANES-1:0] tie_vector();
+    logic [12*LANES-1:0] vector;
+    logic signed [127:0] sum;
+    int window [11];
+    int trial [11];
+    int row;
+    bit fits;
+    row = (tie_vectors % 2 == 0) ? 0 : 1 + (tie_vectors / 2) % 10;
+    window = TIE_WINDOW[row];
+    /* verilator unroll_disable */
+    for (int j = 0; j < 10; j++) begin
+      int weight;
+      weight = int'($urandom_range(2)) - 1;
+      fits = 1;
+      for (int i = 0; i < 11; i++) begin
+        trial[i] = window[i] + weight * TIE_STEP[j][i];
+        if (trial[i] < -2047 || trial[i] > 2047)
+          fits = 0;
+      end
+      if (fits)
+        window = trial;
+    end
+    if ($urandom_range(1) == 1)
+      for (int i = 0; i < 11; i++)
+        window[i] = -window[i];
+
+    vector = '0;
+    for (int i = 0; i < 11; i++)
+      vector[12*(TIE_LANE - 5 + i) +: 12] = 12'(window[i]);
+    sum = tile_sum(vector[12*(TIE_LANE - 5) +: 132], TIE_C1, TIE_C2, TIE_C3);
+    if (sum[52:0] == 53'h10_0000_0000_0000)
+      tie_exact[sum[53]] = tie_exact[sum[53]] + 1;
+    else
+      tie_near = tie_near + 1;
+    tie_vectors = tie_vectors + 1;
+    return vector;
+  endfunction
+
   function automatic bit in_gap(int c);
     for (int g = 0; g < gap_count; g++)
       if (c >= gap_from[g] && c <= gap_to[g])
@@ -792,6 +877,10 @@ module tsc_top_tb;
       STIM_CONST: begin
         adc_valid = 1;
         adc_data = {LANES{const_sample}};
+      end
+      STIM_TIES: begin
+        adc_valid = 1;
+        adc_data = tie_vector();
       end
       STIM_GOLDEN: begin
         // the golden stream starts at E0, which the bench knows in advance
@@ -2268,6 +2357,29 @@ module tsc_top_tb;
     rd(corr_addr(LANES - 1));
     rd(skew_addr(1));
     wait_j(256 * (p + 9) + 100);
+
+    // ROUNDING TIES
+    // The skews are written after the last update from the banks that were still usable when
+    // LOOP_EN went low, and the tie windows start with the first out_reg period of their set.
+    wr_safe(REG_CTRL, 0);
+    p = jnow() / 256;
+    wait_j(256 * (p + 1) + 40);
+    for (int k = 0; k < 3; k++)
+      wr_safe(skew_addr(TIE_LANE - 1 + k), 32'(TIE_SKEW[k]));
+    p = (x_t1 - e0_cyc) / 256 + 2;
+    stim_mode = STIM_TIES;
+    random_to = e0_cyc + 256 * p - 17;
+    wait_j(256 * p + 8);
+    if (act_c1[TIE_LANE] != TIE_C1 || act_c2[TIE_LANE] != TIE_C2 || act_c3[TIE_LANE] != TIE_C3)
+      fail($sformatf("override: lane %0d runs c1 %0d, c2 %0d, c3 %0d instead of the tie set", TIE_LANE,
+                     act_c1[TIE_LANE], act_c2[TIE_LANE], act_c3[TIE_LANE]));
+    wait_j(256 * (p + 2) - 16);
+    stim_mode = STIM_TONE;
+    wait_j(256 * (p + 2) + 20);
+    $display("override: %0d rounding tie windows, %0d exact ties with even and %0d with odd quotient, %0d near ties",
+             tie_vectors, tie_exact[0], tie_exact[1], tie_near);
+    if (tie_exact[0] < 64 || tie_exact[1] < 64)
+      fail("override: too few exact rounding ties");
   endtask
 
   // MAIN
@@ -2387,6 +2499,9 @@ module tsc_top_tb;
     tone_phase = '{0.3, 1.9, 4.1};
     golden_cycles = 0;
     golden_on = 0;
+    tie_vectors = 0;
+    tie_exact = '{0, 0};
+    tie_near = 0;
     booth_on = 0;
     booth_count = 0;
     for (int k = 0; k < LANES; k++)
