@@ -70,3 +70,31 @@ them; it is not a proof, and a better test is still owed if one exists.
   rotated or multiplied outside the window leave the multiplier pipeline (two stages) and
   the ``square`` and ``previous_cross`` registers before the first tile load at +72. Tile
   loads happen only at edges +72 to +70+2*LANES, inside the window.
+
+Tile survivors below the rounding point
+---------------------------------------
+
+The tile's whole run on commit ``8a18c55`` (``10-rebuild-and-signoff.rst``) caught 25 of its
+30 mutants, one short of the bar. All five survivors sit far below the guard bit of the output
+sum S: bit 5 dropped from the sticky OR, bit 27 of the first sum word inverted, the sticky of
+bits 30 to 20 held at 1, one carry-save bit of the c2 product held at 1 and one partial-product
+bit of the c1 product held at 0. They change an output only when the fraction of S lies on a
+rounding tie or a few units of 2^27 from one, which random input practically never gives.
+
+Commit ``73a2f0f`` ends the override run with a phase of rounding-tie windows. With SKEW[7],
+SKEW[8] and SKEW[9] at 300, 1201 and -450, lane 8 runs c1 = 1201, c2 = -1802701 and
+c3 = -900750, and the fraction of S is a linear function of the lane's 11 window samples
+modulo 2^53. ``tests/cases/tie_windows.py`` reduces the lattice of windows that leave the
+fraction at zero and solves for windows at the tie and at the tie plus 1, 2^5, 2^19, 2^20,
+2^27, 2^30, 2^31, 2^41, 2^42 and 2^51 (single sticky bits at each piece edge of the output
+adder). The testbench adds random whole steps of the lattice, which change only the quotient,
+and negates half the windows. In one run this gives 522 windows, 132 exact ties with an even
+and 129 with an odd quotient, and the run fails with fewer than 64 of either. The c2 chosen
+has Booth digits 9 and 10 set, which the c1 and c2 survivors need.
+
+On the mutated build of the sign-off command (its inputs copied out of the run), all five are
+caught by the override run, from four random start states; the unmutated build passes every
+run, and the eleven runs take about 14 s in Verilator together. Only lane 8 sees the ties,
+which serves faults in the shared tile module but not a fault that only one other instance
+would carry. The tables hold only for this skew set and the specified filters; a change to
+either fails the set check or the tie count, and the generator must be run again.

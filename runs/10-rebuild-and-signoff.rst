@@ -111,6 +111,57 @@ run beside the tile's run::
 Every check of the top but ``levels`` passes, and ``levels`` stays open because no whole run of the tile has
 passed on this GDS yet; its pending row says so.
 
+Second tile run and the top's open item
+---------------------------------------
+
+With the rounding-tie phase of commit ``73a2f0f`` in the testbench
+(``09-testbench-mutants.rst``) the tile's whole run passes, and the tile is signed off::
+
+    signoff 1.6d: tsc_tile (block, asap7); logs in /var/cache/tsc-build/signoff/tsc_tile
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    N/A   macros       the layout holds no macro
+    PASS  size         2 of 2 items passed, 26 s
+    PASS  structure    6 of 6 items passed, 28 s
+    PASS  design       14 of 14 items passed, 32 s
+    PASS  equiv        5 of 5 items passed, 58 s
+    PASS  lvs          7 of 7 items passed, 64 s
+    PASS  routing      6 of 6 items passed, 103 s
+    PASS  crossings    2 of 2 items passed, 824 s
+    PASS  parasitics   3 of 3 items passed, 834 s
+    PASS  electrical   19 of 19 items passed, 834 s
+    PASS  slack        30 of 30 items passed, 834 s
+    PASS  corners      11 of 11 items passed, 834 s
+    PASS  rtl          6 of 6 items passed, 904 s
+    PASS  placement    4 of 4 items passed, 958 s
+    PASS  grid         7 of 7 items passed, 962 s
+    PASS  coverage     3 of 3 items passed, 1129 s
+    PASS  power        3 of 3 items passed, 1132 s
+    PASS  exceptions   3 of 3 items passed, 1170 s
+    PASS  clocks       10 of 10 items passed, 1171 s
+    PASS  constrained  19 of 19 items passed, 1171 s
+    PASS  sdc          20 of 20 items passed, 1171 s
+    PASS  bench        13 of 13 items passed, 1212 s
+    PASS  ir           2 of 2 items passed, 1242 s
+    PASS  gatesim      22 of 22 items passed, 1422 s
+    PASS  drc          3 of 3 items passed, 1443 s
+    PASS  mutants      2 of 2 items passed, 1462 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tsc_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The mutant check catches 30 of 30 (one more proved equivalent) and 18 of 18 control
+mutants; the draw gave only 18 control mutants that are not equivalent. The top's testbench
+group on the same testbench (``--only bench,coverage,mutants,gatesim``) passes with the same
+two survivors as before (29 of 30, 19 of 20), and its ``levels`` check, run alone after the
+tile's pass, passes::
+
+    PASS  levels       1 of 1 items passed, 11 s
+
 Figures
 -------
 
@@ -139,7 +190,7 @@ Figures
      - 100% / 100%
      - 99.06% / 98.70%
    * - Mutants, all and control
-     - 25 of 30 (83.3%, bar 85%), control passes
+     - 30 of 30 and 18 of 18 (second run; the first caught 25 of 30)
      - 29 of 30 and 19 of 20
    * - Deck
      - 0 violations, 36 of 50 windows drawn by the sign-off command

@@ -12,31 +12,36 @@ level (`tsc_top`) with eleven 256x64 SRAMs.
 ![Routed top level: cell outlines, M6 in blue, M7 in red](doc/tsc_top.png)
 
 The picture is made by `make picture` (`flow/common/picture.py`) from the
-routed top's GDS of run 9.
+routed top's GDS of run 9 (run 10 rebuilt it unchanged).
 
-**Not signed off.** See "What is closed and what is open" below.
+**The tile is signed off; the top is not yet.** The top's last whole
+sign-off run left only `levels` open, which passed on its own once the tile
+had passed. See "What is closed and what is open" below.
 
 ## Targets and results
 
-Figures come from the flow and RTL at commit `89bfd1e` and the runs named;
-`runs/` holds their records and `runs/signoff.csv` the sign-off figures.
-Figures that rest on the SRAMs' typical-only model are estimates.
+Layout figures come from run 9's flow and RTL, rebuilt from an empty build
+folder at commit `5def5a2` with identical results (run 10), and from the
+sign-off command's whole runs on those layouts with the testbench of commit
+`73a2f0f` (`runs/10-rebuild-and-signoff.rst`, `runs/signoff.csv`). Figures
+that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 at 740.7 ps | +56.4 ps (sign-off) | +43.2 ps (sign-off, before the ECO); +40.3 ps (flow and flat check, after it) | 9 |
-| Hold at SS and FF | >= 0 | +6.4 ps (sign-off, FF) | +6.8 ps (sign-off, FF, before the ECO); +6.3 ps (flat check, after it) | 9 |
-| Latency, input to output port register | at most 20, fixed | 16 cycles (testbench) | | bench |
-| Throughput | 1 vector per cycle | 1.000 (testbench, sustained window) | | bench |
-| Skew update interval | at most 600 cycles | 256 cycles (testbench) | | bench |
-| Utilization (plan's definition) | 62% | 61.2% | 61.0% | 9 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 at 740.7 ps | +56.4 ps (sign-off) | +43.2 ps (sign-off, tiles by their Liberty); +40.3 ps (flat check) | 10 |
+| Hold at SS and FF | >= 0 | +6.4 ps (sign-off, FF) | +6.8 ps (sign-off, FF); +6.3 ps (flat check, FF) | 10 |
+| Latency, input to output port register | at most 20, fixed | 16 cycles (testbench) | | 10 |
+| Throughput | 1 vector per cycle | 1.000 (testbench, sustained window) | | 10 |
+| Skew update interval | at most 600 cycles | 256 cycles (testbench) | | 10 |
+| Utilization (plan's definition) | 62% | 61.2% | 61.1% | 10 |
 | SLVT share | at most 32% | 22.5% | 8.6% | 9 |
-| Static IR drop | 0.5% tile, 2.5% top | 0.13% (sign-off, run 6 outline) | 1.45% VDD, 2.53% VSS (sign-off, run 8, before the bump map was centred); not measured on run 9 | 6, 8 |
+| Power on the workload (TT) | | 13.0 mW (sign-off) | 105.6 mW (sign-off; estimate, SRAMs at 3 mW each) | 10 |
+| Static IR drop | 0.5% tile, 2.5% top | 0.13% (sign-off) | 1.30% VDD, 2.17% VSS (sign-off; estimate) | 10 |
 | Channels between tiles | at most 10 um | | 1.728 um | 9 |
-| Router and deck violations | 0 | 0, deck passes (sign-off) | 0, deck passes (sign-off, after the ECO) | 9 |
-| Slew at every pin | at most 250 ps | passes (sign-off) | passes (sign-off, after the ECO) | 9 |
-| Coverage of the testbench | 90% lines and branches | 100% / 100% (tile RTL) | 99.1% / 98.7% | bench |
-| Mutants caught | 85% all, 70% control | | 90% / 95% (three survivors listed) | bench |
+| Router and deck violations | 0 | 0, deck passes (sign-off, 36 of 50 windows) | 0, deck passes (sign-off, 173 of 861 windows) | 10 |
+| Slew at every pin | at most 250 ps | passes (sign-off) | passes (sign-off) | 10 |
+| Coverage of the testbench | 90% lines and branches | 100% / 100% (tile RTL) | 99.06% / 98.70% | 10 |
+| Mutants caught | 85% all, 70% control | 100% / 100% (30 of 30, 18 of 18) | 96.7% / 95% (29 of 30, 19 of 20) | 10 |
 | Cells | about 18,000 tile, 27,000 top (plan) | 14,204 placed | 29,744 placed (tiles as macros) | 9 |
 
 ## What is closed and what is open
@@ -48,43 +53,41 @@ Closed:
 - Bit-exact reference model (`model/`) and its test cases (`tests/cases/`).
 - RTL at full size (`rtl/`), frozen (see below), with unit tests of the tile,
   the loop and the infrastructure against the model.
-- Testbench: all eleven runs pass in the simulator and in the sign-off
-  command's Verilator runs, with 99.1% line and 98.7% branch coverage of the
-  top and 90% of mutants caught (95% of control mutants), run on the RTL
-  before the capture SRAM gate (commit `22d0bed`).
-- Both levels routed with no router violation, GDS and views. The whole-run
-  results of the tile (run 9) pass every layout, timing, equivalence, LVS,
-  DRC, electrical, coverage and constraint check.
-- The top's sign-off on run 9 passes structure, placement, grid, equivalence,
-  LVS, routing, parasitics, slack, clocks, corners, RTL, crossings and
-  constraint checks; after the ECO stage its electrical check passes too.
+- Testbench: all runs pass in the simulator and in the sign-off command's
+  Verilator runs, at RTL and at gate level (synthesized and final netlists of
+  both levels, from three random start states and from all ones).
+- Both levels routed with no router violation, GDS and views, rebuilt from an
+  empty build folder with identical figures (run 10, and CI at four threads).
+- The top's whole sign-off run passes every check but `levels` (run 10), and
+  `levels` passes in a run of its own after the tile's pass.
+- The tile is signed off: its whole run ends SIGNOFF PASS (run 10, testbench
+  of `73a2f0f`).
 - Own checks, each seen to fail on bad inputs (`tests/checks`,
   `tests/gates`): floorplan and scan targets, SLVT share, fanout, stage slack
   (52.6 to 121.2 ps, a 68.6 ps band), latency, flow results, flat timing
   across the hierarchy (SS setup +40.3 ps, FF hold +6.3 ps), the
   pass-through's three registers on all 257 bits, a scan shift through every
   chain at both levels and a four-state reset simulation with no unknown
-  control output. All pass on run 9.
+  control output. All pass on run 10.
+- `make ci` passes (26 steps, 0 failed) in a fresh clone with an empty home
+  folder, at commit `ad567ef`.
 
-Open (each row is in `signoff/pending`):
-- The tile's whole run of run 9 could not judge mutants, gate-level
-  simulation, power and IR: two gate-level Verilator builds of about 32 GB
-  ran at once and were killed for memory. `make signoff` now runs with one
-  job. Until then the tile is not signed off, and the top's `levels` check
-  fails with it.
-- The top's testbench group, power and IR have not run on the layout after
-  the ECO stage; IR was 2.53% on VSS (limit 2.5%) on run 8, before the bump
-  arrays were centred on the die. The top's deck run on the layout after the ECO stage passes (173 of 861 windows, drawn by the sign-off command).
-- `runs/signoff.csv` is not recorded: the recording whole run of the tile had not ended when this commit was made.
-- Three mutants survive (two Booth digit cases in the tile multipliers, the
-  correlator enable held at 1, the coefficient window held at 1); better
-  tests for them are not finished.
+Open (`signoff/pending` lists the unconstrained endpoints and the cell
+limits):
+- The top has no whole run ending SIGNOFF PASS yet: its last whole run
+  started before the tile passed.
+- Two mutants of the top survive (the correlator's clock gate enable held at
+  1, the coefficient window held at 1). The reasoning in
+  `runs/09-testbench-mutants.rst` says why no output shows them; it is not a
+  proof, and no test catches them.
 - The flow's own report counts 11 endpoints that only scan inputs and the
   unread `paddr[1:0]` feed as unconstrained.
 - The locked cell limits (36,000 tile, 54,000 top) are twice the
   requirements' estimates (18,000 and 27,000).
 - The skew loop settles on false skews for tones commensurate with the
   4080-sample bank (specification, Limits of the estimate).
+- The deck ran on the windows the sign-off command drew (36 of 50 at the
+  tile, 173 of 861 at the top), not on the whole die.
 
 ## RTL freeze
 
