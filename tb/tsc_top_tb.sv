@@ -55,6 +55,7 @@ module tsc_top_tb;
   // offset noted beside it, and each row of TIE_STEP moves S by a whole multiple of 2^53. The rows are a
   // reduced lattice basis of the windows for that set, so any sum of steps keeps the fraction and only
   // moves the quotient. c2 has Booth digits 9 and 10 set, so its rows reach the low bits below the tie.
+  // Both tables are printed by tests/cases/tie_windows.py; run it again after a change of skews or taps.
   localparam int TIE_LANE = 8;
   localparam longint TIE_SKEW [3] = '{300, 1201, -450};        // SKEW[7], SKEW[8], SKEW[9]
   localparam longint TIE_C1 = 1201;
