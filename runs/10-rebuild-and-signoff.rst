@@ -162,6 +162,49 @@ tile's pass, passes::
 
     PASS  levels       1 of 1 items passed, 11 s
 
+Top, second whole run
+---------------------
+
+The top's second whole run, started after the tile's pass on the same layout and testbench, ends
+SIGNOFF PASS, so both levels are signed off (``signoff run signoff/tsc_top.toml -j 6 --record``)::
+
+    signoff 1.6d: tsc_top (block, asap7); logs in /var/cache/tsc-build/signoff/tsc_top
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 31 s
+    PASS  size         2 of 2 items passed, 40 s
+    PASS  structure    7 of 7 items passed, 41 s
+    PASS  design       14 of 14 items passed, 53 s
+    PASS  equiv        6 of 6 items passed, 114 s
+    PASS  crossings    9 of 9 items passed, 119 s
+    PASS  grid         7 of 7 items passed, 134 s
+    PASS  parasitics   3 of 3 items passed, 243 s
+    PASS  electrical   19 of 19 items passed, 244 s
+    PASS  slack        36 of 36 items passed, 246 s
+    PASS  corners      11 of 11 items passed, 255 s
+    PASS  lvs          7 of 7 items passed, 384 s
+    PASS  routing      6 of 6 items passed, 436 s
+    PASS  clocks       16 of 16 items passed, 642 s
+    PASS  constrained  19 of 19 items passed, 642 s
+    PASS  exceptions   3 of 3 items passed, 642 s
+    PASS  sdc          21 of 21 items passed, 643 s
+    PASS  macros       11 of 11 items passed, 863 s
+    PASS  rtl          7 of 7 items passed, 937 s
+    PASS  bench        15 of 15 items passed, 967 s
+    PASS  coverage     3 of 3 items passed, 977 s
+    PASS  power        4 of 4 items passed, 1001 s
+    PASS  ir           2 of 2 items passed, 1098 s
+    PASS  gatesim      22 of 22 items passed, 1179 s
+    PASS  mutants      2 of 2 items passed, 2185 s
+    PASS  drc          3 of 3 items passed, 2463 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS tsc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
 Figures
 -------
 
@@ -179,10 +222,11 @@ Figures
      - +6.8 ps
    * - Power on the workload run (TT)
      - 13.0 mW
-     - 105.6 mW (63.0 mW of it the SRAMs at 3 mW each and the tiles as their Liberty gives, an estimate)
+     - 105.6 mW in the first run, where the tiles counted only as their Liberty gives; 313.6 mW in
+       the second, with each tile at the 13.0 mW of its own run (estimates, SRAMs at 3 mW each)
    * - Static IR drop
      - 0.13% VDD and VSS
-     - 1.30% VDD, 2.17% VSS (estimate, typical-only SRAM model)
+     - 1.30% VDD, 2.17% VSS (first run), 1.31% and 2.18% (second run); estimates
    * - Clock skew, latency (SS)
      - --
      - 44.4 ps, 374 ps

@@ -25,7 +25,7 @@ tsc_top,exceptions,18
 tsc_top,hold_slack_ns,0.00677
 tsc_top,max_delays_ns,12.2221
 tsc_top,period_ns,0.7407
-tsc_top,power_mw,105.597
+tsc_top,power_mw,313.586
 tsc_top,setup_slack_ns,0.043238
 tsc_top,synth_cells,16704
 tsc_top,timed_endpoints,29188

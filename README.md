@@ -14,9 +14,9 @@ level (`tsc_top`) with eleven 256x64 SRAMs.
 The picture is made by `make picture` (`flow/common/picture.py`) from the
 routed top's GDS of run 9 (run 10 rebuilt it unchanged).
 
-**The tile is signed off; the top is not yet.** The top's last whole
-sign-off run left only `levels` open, which passed on its own once the tile
-had passed. See "What is closed and what is open" below.
+**Signed off at both levels.** The whole sign-off runs of the tile and the
+top end SIGNOFF PASS (run 10). See "What is closed and what is open" below
+for what stays open.
 
 ## Targets and results
 
@@ -35,8 +35,8 @@ that rest on the SRAMs' typical-only model are estimates.
 | Skew update interval | at most 600 cycles | 256 cycles (testbench) | | 10 |
 | Utilization (plan's definition) | 62% | 61.2% | 61.1% | 10 |
 | SLVT share | at most 32% | 22.5% | 8.6% | 9 |
-| Power on the workload (TT) | | 13.0 mW (sign-off) | 105.6 mW (sign-off; estimate, SRAMs at 3 mW each) | 10 |
-| Static IR drop | 0.5% tile, 2.5% top | 0.13% (sign-off) | 1.30% VDD, 2.17% VSS (sign-off; estimate) | 10 |
+| Power on the workload (TT) | | 13.0 mW (sign-off) | 313.6 mW with the 16 tiles at 13.0 mW each (sign-off; estimate, SRAMs at 3 mW each) | 10 |
+| Static IR drop | 0.5% tile, 2.5% top | 0.13% (sign-off) | 1.31% VDD, 2.18% VSS (sign-off; estimate) | 10 |
 | Channels between tiles | at most 10 um | | 1.728 um | 9 |
 | Router and deck violations | 0 | 0, deck passes (sign-off, 36 of 50 windows) | 0, deck passes (sign-off, 173 of 861 windows) | 10 |
 | Slew at every pin | at most 250 ps | passes (sign-off) | passes (sign-off) | 10 |
@@ -58,8 +58,7 @@ Closed:
   both levels, from three random start states and from all ones).
 - Both levels routed with no router violation, GDS and views, rebuilt from an
   empty build folder with identical figures (run 10, and CI at four threads).
-- The top's whole sign-off run passes every check but `levels` (run 10), and
-  `levels` passes in a run of its own after the tile's pass.
+- The top is signed off: its second whole run ends SIGNOFF PASS (run 10).
 - The tile is signed off: its whole run ends SIGNOFF PASS (run 10, testbench
   of `73a2f0f`).
 - Own checks, each seen to fail on bad inputs (`tests/checks`,
@@ -70,12 +69,10 @@ Closed:
   chain at both levels and a four-state reset simulation with no unknown
   control output. All pass on run 10.
 - `make ci` passes (26 steps, 0 failed) in a fresh clone with an empty home
-  folder, at commit `ad567ef`.
+  folder, at commit `42e44d1` (2080 s).
 
 Open (`signoff/pending` lists the unconstrained endpoints and the cell
 limits):
-- The top has no whole run ending SIGNOFF PASS yet: its last whole run
-  started before the tile passed.
 - Two mutants of the top survive (the correlator's clock gate enable held at
   1, the coefficient window held at 1). The reasoning in
   `runs/09-testbench-mutants.rst` says why no output shows them; it is not a
