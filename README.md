@@ -23,7 +23,8 @@ for what stays open.
 Layout figures come from run 9's flow and RTL, rebuilt from an empty build
 folder at commit `5def5a2` with identical results (run 10), and from the
 sign-off command's whole runs on those layouts with the testbench of commit
-`73a2f0f` (`runs/10-rebuild-and-signoff.rst`, `runs/signoff.csv`). Figures
+`73a2f0f`, to which `8f70d54` adds only a comment
+(`runs/10-rebuild-and-signoff.rst`, `runs/signoff.csv`). Figures
 that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Required | Tile | Top | Run |
