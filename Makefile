@@ -34,10 +34,12 @@ STREAM_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.
 tsc_tile_DIR = flow/tile
 tsc_tile_RTL = $(sort $(wildcard rtl/tile/*.v))
 tsc_tile_SDC = constraints/tsc_tile_func.sdc
+tsc_tile_SHIFT_SDC = constraints/tsc_tile_shift.sdc
 tsc_tile_BLACKBOXES =
 tsc_tile_SYNTH_MACRO_LIBS =
 tsc_tile_MACRO_LEFS =
 tsc_tile_MACRO_LIBS =
+tsc_tile_SHIFT_MACRO_LIBS =
 tsc_tile_SCAN_CHAINS = 4
 tsc_tile_LAST = finish
 tsc_tile_VIEWS = ss ff tt
@@ -50,15 +52,17 @@ tsc_tile_GDS_ALLOW_EMPTY =
 tsc_top_DIR = flow/top
 tsc_top_RTL = $(sort $(wildcard rtl/top/*.v rtl/common/*.v)) rtl/tile/tsc_tile.v
 tsc_top_SDC = constraints/tsc_top_func.sdc
+tsc_top_SHIFT_SDC = constraints/tsc_top_shift.sdc
 tsc_top_BLACKBOXES = tsc_tile
 tsc_top_SYNTH_KEEP_HIERARCHY = 1
 tsc_top_SYNTH_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
 tsc_top_MACRO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(BUILD)/tsc_tile/views/tsc_tile.lef
 tsc_top_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_$(1).lib
+tsc_top_SHIFT_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_shift_$(1).lib
 tsc_top_SCAN_CHAINS = 9
 tsc_top_STAGES = $(STAGES) eco
 tsc_top_LAST = eco
-tsc_top_VIEWS =
+tsc_top_VIEWS = ss ff tt
 tsc_top_STREAM = yes
 tsc_top_MACRO_GDS = $(BUILD)/tsc_tile/tsc_tile.gds $(BUILD)/tsc_top/fakeram_256x64.gds
 tsc_top_GDS_ALLOW_EMPTY =
@@ -150,7 +154,8 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds.sig
 .PHONY: $(1) $(1)-synth $(1)-views $(1)-gds clean-$(1)
 $(1): $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/reports/$($(1)_LAST).rpt $(1)-views $(if $($(1)_STREAM),$(1)-gds)
 $(1)-synth: $(BUILD)/$(1)/synth.v
-$(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+$(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
+  $(BUILD)/$(1)/views/$(1)_shift_$(corner).lib) \
   $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef)
 $(1)-gds: $(BUILD)/$(1)/$(1).gds
 
@@ -180,7 +185,8 @@ $(1)-$(2): $(BUILD)/$(1)/$(2).odb
 $(1)-report-$(2): $(BUILD)/$(1)/reports/$(2).rpt
 endef
 
-# One session a corner: with several corners loaded, every view would take the slow clock-to-output.
+# One session a corner: with several corners loaded, every view would take the slow clock-to-output. The
+# shift views keep the arcs of the scan inputs, which the functional constraints of the top set false.
 define view_rules
 $(BUILD)/$(1)/views/$(1)_$(2).lib.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/common/timing_view.tcl $(call layout_inputs,$(1)) FORCE
 	$$(call sign,$(PNR_VERSION))
@@ -188,6 +194,14 @@ $(BUILD)/$(1)/views/$(1)_$(2).lib.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/commo
 $(BUILD)/$(1)/views/$(1)_$(2).lib: $(BUILD)/$(1)/views/$(1)_$(2).lib.sig
 	$$(call run,$(BUILD)/$(1)/logs/view-$(2).log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb,$(2)) \
 	  OUTPUT=$$@ $(PNR) flow/common/timing_view.tcl)
+
+$(BUILD)/$(1)/views/$(1)_shift_$(2).lib.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/common/timing_view.tcl \
+  $(call layout_inputs,$(1)) $($(1)_SHIFT_SDC) $(call $(1)_SHIFT_MACRO_LIBS,$(2)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views/$(1)_shift_$(2).lib: $(BUILD)/$(1)/views/$(1)_shift_$(2).lib.sig
+	$$(call run,$(BUILD)/$(1)/logs/view-shift-$(2).log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb,$(2)) \
+	  SDC=$($(1)_SHIFT_SDC) MACRO_LIBS="$(call $(1)_SHIFT_MACRO_LIBS,$(2))" OUTPUT=$$@ $(PNR) flow/common/timing_view.tcl)
 endef
 
 $(foreach level,tsc_tile tsc_top,$(eval $(call level_rules,$(level))))
@@ -195,7 +209,10 @@ $(foreach level,tsc_tile tsc_top,$(eval $(call level_rules,$(level))))
 # TOP STREAM AND SUPPLIES
 # The kit has no layout of its SRAMs: the stream takes a cell with their outline alone, so that they stay black
 # boxes. The bumps stand on the grid's M9 straps, and sign-off feeds the supplies at them.
-$(BUILD)/tsc_top/fakeram_256x64.gds: flow/top/black_box.py $(KIT_DIR)/lef/fakeram_256x64.lef
+$(BUILD)/tsc_top/fakeram_256x64.gds.sig: flow/top/black_box.py $(KIT_DIR)/lef/fakeram_256x64.lef FORCE
+	$(call sign,$(STREAM_VERSION))
+
+$(BUILD)/tsc_top/fakeram_256x64.gds: $(BUILD)/tsc_top/fakeram_256x64.gds.sig
 	$(PYTHON_EXE) flow/top/black_box.py --lef $(KIT_DIR)/lef/fakeram_256x64.lef --cell fakeram_256x64 --out $@
 
 $(BUILD)/tsc_top/reports/power_sources.sig: $(BUILD)/tsc_top/grid.odb flow/top/bumps.tcl FORCE
@@ -212,6 +229,32 @@ picture: $(BUILD)/tsc_top/tsc_top.gds flow/common/picture.py
 
 # The top's sign-off configuration includes the bump list, so the level's target builds it.
 tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
+
+# HAND-OFF
+# Each level's layout, views and constraints, with the stage slack and register fanout reports of its routed
+# database. A report keeps the check's own lines, and a failing check stops the hand-off.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_REPORTS = check-fanout-tsc_tile:tsc_tile/fanout.rpt check-stage-slack:tsc_tile/stage_slack.rpt \
+  check-fanout-tsc_top:tsc_top/fanout.rpt
+.PHONY: handoff
+handoff: $(LEVELS)
+	rm -rf $(HANDOFF_DIR)
+	@set -e; \
+	for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level; \
+	  cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
+	    $(BUILD)/$$level/views/$$level.spef $(BUILD)/$$level/views/$${level}_*.lib constraints/$${level}_*.sdc \
+	    $(HANDOFF_DIR)/$$level/; \
+	done; \
+	for entry in $(HANDOFF_REPORTS); do \
+	  report=$(HANDOFF_DIR)/$${entry#*:}; \
+	  $(MAKE) -s --no-print-directory $${entry%%:*} > $$report.log 2>&1 || { tail -n 20 $$report.log; exit 1; }; \
+	  grep -E '^(  |CHECK )' $$report.log > $$report; \
+	  rm $$report.log; \
+	  tail -n 1 $$report; \
+	done; \
+	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	@echo "hand-off in $(HANDOFF_DIR)"
 
 FORCE:
 include tests/gates/gates.mk

@@ -16,7 +16,7 @@ tsc_top_CI_BENCH_CHECKS = lock,design,bench,mutants
 CI_STEPS = model filters fault-tests unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
   $(addprefix results-,$(CI_LEVELS)) $(addprefix gates-scan-,$(CI_LEVELS)) $(addprefix gates-reset-,$(CI_LEVELS)) \
-  gates-faults check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-final-,$(CI_LEVELS)) bench
+  gates-faults $(CI_LAYOUT_CHECKS) bench check-latency
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 ci:
@@ -63,8 +63,13 @@ ci-fault-tests:
 $(addprefix ci-,$(GATES_TARGETS)): ci-%: %
 
 # LAYOUT CHECKS
-CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-final-,$(CI_LEVELS))
+CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-fanout-,$(CI_LEVELS)) \
+  $(addprefix check-final-,$(CI_LEVELS))
 $(addprefix ci-,$(CI_LAYOUT_CHECKS)): ci-%: %
+
+# The latency comes from the testbench run of the step before.
+ci-check-latency:
+	$(MAKE) --no-print-directory check-latency LATENCY_LOG='$(BUILD)/signoff/ci_tsc_top_bench/bench/run.test=workload.log'
 
 # UNIT TESTS
 TILE_TEST = $(abspath tests/tile/tsc_tile_tb.v $(tsc_tile_RTL))
@@ -140,10 +145,9 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(cal
 # SIGN-OFF
 # make signoff builds every level to GDS from whatever build/ holds (from nothing in a fresh checkout), runs
 # the gate-level tests and the layout checks, and then the whole sign-off of each level, tile first, with the
-# figures recorded in runs/signoff.csv. It runs outside CI, and every step runs even when one before fails.
-# A whole run takes one job: each gate-level build of the testbench takes about 32 GB, and two side by side
-# were killed for memory.
-SIGNOFF_FULL_JOBS = 1
+# figures recorded in runs/signoff.csv, and the latency check on the top's testbench log. It runs outside CI,
+# and every step runs even when one before fails. Run 10 took the tile at four jobs and the top at six.
+SIGNOFF_FULL_JOBS = 4
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)
@@ -157,4 +161,5 @@ signoff:
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
 	done; \
+	$(MAKE) --no-print-directory check-latency || status=1; \
 	exit $$status

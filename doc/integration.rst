@@ -10,7 +10,9 @@ channel. Ports, registers and their timing are in the interface specification
 Hand-off views
 ==============
 
-``make tsc_tile tsc_top`` builds the layouts and views from the repository under ``build/LEVEL/`` (GDS beside the stage databases, views in ``build/LEVEL/views/``). A single hand-off target that collects them is not written yet, and the top's views are not built yet; the table lists what the hand-off holds.
+``make handoff`` builds both levels from the repository where needed and
+collects the hand-off under ``build/handoff/LEVEL/``, with a ``SHA256SUMS``
+list of every file.
 
 .. list-table::
    :header-rows: 1
@@ -20,22 +22,45 @@ Hand-off views
      - Top (``tsc_top``)
    * - layout
      - ``tsc_tile.gds``
-     - ``tsc_top.gds`` (tiles and SRAMs merged in)
+     - ``tsc_top.gds`` (tiles merged in, SRAMs as outline cells)
    * - abstract
      - ``tsc_tile.lef``
      - ``tsc_top.lef``
-   * - timing, one file per corner
+   * - timing, functional mode, one file per corner
      - ``tsc_tile_{ss,tt,ff}.lib``
      - ``tsc_top_{ss,tt,ff}.lib``
+   * - timing, shift mode, one file per corner
+     - ``tsc_tile_shift_{ss,tt,ff}.lib``
+     - ``tsc_top_shift_{ss,tt,ff}.lib``
    * - netlist
      - ``tsc_tile.v``
-     - ``tsc_top.v`` (tiles as instances)
+     - ``tsc_top.v`` (tiles and SRAMs as instances)
    * - parasitics
-     - ``tsc_tile_{ss,ff}.spef``
-     - ``tsc_top_{ss,ff}.spef``
+     - ``tsc_tile.spef``
+     - ``tsc_top.spef`` (top level only, tiles as instances)
    * - constraints
      - ``tsc_tile_func.sdc``, ``tsc_tile_shift.sdc``
      - ``tsc_top_func.sdc``, ``tsc_top_shift.sdc``
+   * - reports
+     - ``stage_slack.rpt``, ``fanout.rpt``
+     - ``fanout.rpt``
+
+The kit has one set of extraction rules, so one SPEF serves both corners.
+The top's functional views have no arcs on ``scan_in``, because its
+functional constraints set paths from the scan inputs false. The shift views,
+written from the shift constraints, have them. The
+reports come from the routed databases: the worst setup slack of each tile
+pipeline stage at SS, and the loads of every sample-distribution and
+coefficient register. The SRAMs keep the kit's own abstract, typical-only
+timing model and no layout, so the integrator adds them from the kit. Timing
+through the SRAMs in the top's SS and FF views rests on that typical model
+and is an estimate.
+
+The views are written with the block's constraints, OCV derates included. In
+a tile view written with and without the derates, the input setup and hold
+values were about 14 ps larger with them, while the clock-to-output tables were
+the same. A chip-level derate on the views therefore counts that margin again
+on the input arcs.
 
 Each timing view is written in a session with only its own corner loaded and
 from constraints without a driving cell on the clock port, so that the fast

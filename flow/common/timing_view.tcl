@@ -21,7 +21,8 @@ if {$routed} {
 # The driving cells go, because the model would count the clock port's driver into every arc. Behind the
 # tree the clock is propagated, so the arcs carry the tile's own insertion delay.
 set sdc [open $::env(SDC)]
-set text [regsub -all -line {^\s*set_driving_cell\M.*$} [read $sdc] ""]
+set text [regsub -all {\\\n\s*} [read $sdc] " "]
+set text [regsub -all -line {^\s*set_driving_cell\M.*$} $text ""]
 close $sdc
 set copy [file rootname $::env(OUTPUT)].sdc
 set out [open $copy w]

@@ -28,11 +28,11 @@ set tile_gap [expr {$tile_step - $tile_width}]
 if {$tile_gap > 2.0} { error "tile channel of $tile_gap um is wider than 2 um" }
 
 # OUTLINE
-# The top's own cells and SRAMs take 20,000 um2 of core at 62%: about 4,200 um2 of cells with taps after
-# placement and its repairs, 450 um2 for the clock tree and hold repair, and 7,725 um2 of SRAMs. The die adds the
-# tile footprints and their blocked channels, and is exactly twice as wide as tall and a whole number of rows
-# high. From the south edge: band (in_reg), tile row (MX), spine, tile row (R0), band (out_reg). The bands are
-# 12 rows each and the spine takes the rest; the row next to each tile stays empty.
+# The top's own cells and SRAMs need 19,600 um2 of core at 62%: about 4,440 um2 of routed cells with taps and
+# 7,725 um2 of SRAMs. The die adds the tile footprints and their blocked channels, and is exactly twice as wide
+# as tall and a whole number of rows high. From the south edge: band (in_reg), tile row (MX), spine, tile row
+# (R0), band (out_reg). The bands are 12 rows each and the spine takes the rest; the row next to each tile
+# stays empty.
 set top_area 19600.0
 set row_height 0.27
 set footprint [expr {16 * $tile_step * $tile_height}]

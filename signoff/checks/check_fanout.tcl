@@ -32,12 +32,14 @@ set registers 0
 set worst 0
 set worst_name ""
 set over {}
+set group_count {}
+set group_worst {}
 foreach inst [$block getInsts] {
   set name [plain [$inst getName]]
   set leaf [lindex [split $name ./] end]
-  set matched 0
-  foreach pattern $patterns { if {[string match $pattern $leaf]} { set matched 1 } }
-  if {!$matched || ![regexp {^(ASYNC_)?DFF|^SDF} [[$inst getMaster] getName]]} continue
+  set matched ""
+  foreach pattern $patterns { if {$matched eq "" && [string match $pattern $leaf]} { set matched $pattern } }
+  if {$matched eq "" || ![regexp {^(ASYNC_)?DFF|^SDF} [[$inst getMaster] getName]]} continue
   incr registers
   set loads 0
   foreach term [$inst getITerms] {
@@ -64,7 +66,19 @@ foreach inst [$block getInsts] {
     set worst $loads
     set worst_name $name
   }
+  dict incr group_count $matched
+  if {![dict exists $group_worst $matched] || $loads > [lindex [dict get $group_worst $matched] 0]} {
+    dict set group_worst $matched [list $loads $name]
+  }
   if {$loads > $fanout_max} { lappend over "$name ($loads)" }
+}
+
+# GROUPS
+if {$registers} { puts [format "  %-13s %9s %6s  %s" group registers loads "worst register"] }
+foreach pattern $patterns {
+  if {![dict exists $group_count $pattern]} continue
+  lassign [dict get $group_worst $pattern] loads name
+  puts [format "  %-13s %9d %6d  %s" $pattern [dict get $group_count $pattern] $loads $name]
 }
 
 # VERDICT
