@@ -13,7 +13,7 @@ tsc_tile_CI_BENCH_CHECKS = lock,design,bench
 tsc_top_CI_BENCH_CHECKS = lock,design,bench,mutants
 
 # The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
-CI_STEPS = model filters fault-tests unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
+CI_STEPS = model filters fault-tests formal unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
   $(addprefix results-,$(CI_LEVELS)) $(addprefix gates-scan-,$(CI_LEVELS)) $(addprefix gates-reset-,$(CI_LEVELS)) \
   gates-faults $(CI_LAYOUT_CHECKS) bench check-latency
@@ -58,6 +58,16 @@ ci-filters:
 # OWN CHECKS
 ci-fault-tests:
 	bash tests/checks/run_fault_tests.sh
+
+# FORMAL
+# The loop's two surviving mutants must be proved, and the two bad cases must each end in a counterexample.
+.PHONY: formal
+formal: ci-formal
+ci-formal:
+	BUILD_DIR=$(CI_DIR)/formal bash tests/formal/run.sh
+	@BUILD_DIR=$(CI_DIR)/formal-bad bash tests/formal/run.sh --bad | tee $(CI_DIR)/formal-bad.log; \
+	found=$$(grep -c '^PROOF .* FAIL counterexample' $(CI_DIR)/formal-bad.log); \
+	[ $$found -eq 2 ] || { echo "formal: $$found of 2 bad cases failed"; exit 1; }
 
 # GATE-LEVEL TESTS
 $(addprefix ci-,$(GATES_TARGETS)): ci-%: %
