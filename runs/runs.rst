@@ -120,3 +120,23 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 9
      - ``10-rebuild-and-signoff.rst``
+   * - 11
+     - both
+     - gds and views, one ``make signoff`` from a fresh clone at a commit that is not in this history (build not kept); figures equal to run 10's, replaced by run 12
+     - tile +56.4, top +43.2 (sign-off)
+     - 0
+     - tile +6.4, top +6.8 (sign-off, FF)
+     - 0
+     - 0
+     - as run 9
+     - ``12-clean-signoff.rst``
+   * - 12
+     - both
+     - gds and views, one ``make signoff`` from a fresh clone at commit ``17184ac`` (routed DEFs equal to CI's at the same commit)
+     - tile +56.4, top +43.2 (sign-off); flat check SS +40.3
+     - 0
+     - tile +6.4, top +6.8 (sign-off, FF); flat check FF +6.3
+     - 0
+     - 0
+     - as run 9
+     - ``12-clean-signoff.rst``

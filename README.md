@@ -12,38 +12,45 @@ level (`tsc_top`) with eleven 256x64 SRAMs.
 ![Routed top level: cell outlines, M6 in blue, M7 in red](doc/tsc_top.png)
 
 The picture is made by `make picture` (`flow/common/picture.py`) from the
-routed top's GDS of run 9 (run 10 rebuilt it unchanged).
+routed top's GDS of run 9 (run 10 rebuilt the same layout, and run 12's has
+the same figures).
 
-**Signed off at both levels.** The whole sign-off runs of the tile and the
-top end SIGNOFF PASS (run 10). See "What is closed and what is open" below
-for what stays open.
+**Signed off at both levels.** One `make signoff` from a fresh clone at
+commit `17184ac` rebuilt both levels, passed every own check and ended
+SIGNOFF PASS for the tile and for the top (run 12). See "What is closed and
+what is open" below for what stays open.
 
 ## Targets and results
 
-Layout figures come from run 9's flow and RTL, rebuilt from an empty build
-folder at commit `5def5a2` with identical results (run 10), and from the
-sign-off command's whole runs on those layouts with the testbench of commit
-`73a2f0f`, to which `8f70d54` adds only a comment
-(`runs/10-rebuild-and-signoff.rst`, `runs/signoff.csv`). Figures
+Figures come from run 12, one `make signoff` at commit `17184ac`
+(`runs/12-clean-signoff.rst`, `runs/signoff.csv`). Its figures equal run
+10's, whose routed layouts were byte for byte those of run 9. Rows
+marked 9 are layout measurements of run 9 that no later run changed. Figures
 that rest on the SRAMs' typical-only model are estimates.
 
 | Target | Required | Tile | Top | Run |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 at 740.7 ps | +56.4 ps (sign-off) | +43.2 ps (sign-off, tiles by their Liberty); +40.3 ps (flat check) | 10 |
-| Hold at SS and FF | >= 0 | +6.4 ps (sign-off, FF) | +6.8 ps (sign-off, FF); +6.3 ps (flat check, FF) | 10 |
-| Latency, input to output port register | at most 20, fixed | 16 cycles (testbench) | | 10 |
-| Throughput | 1 vector per cycle | 1.000 (testbench, sustained window) | | 10 |
-| Skew update interval | at most 600 cycles | 256 cycles (testbench) | | 10 |
-| Utilization (plan's definition) | 62% | 61.2% | 61.1% | 10 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | setup slack >= 0 at 740.7 ps | +56.4 ps (sign-off) | +43.2 ps (sign-off, tiles by their Liberty); +40.3 ps (flat check) | 12 |
+| Hold at SS and FF | >= 0 | +6.4 ps (sign-off, FF) | +6.8 ps (sign-off, FF); +6.3 ps (flat check, FF) | 12 |
+| Latency, input to output port register | at most 20, fixed | 16 cycles (testbench) | | 12 |
+| Throughput | 1 vector per cycle | 1.000 (testbench, sustained window) | | 12 |
+| Skew update interval | at most 600 cycles | 256 cycles (testbench) | | 12 |
+| Utilization (plan's definition) | 62% | 61.2% | 61.1% | 12 |
 | SLVT share | at most 32% | 22.5% | 8.6% | 9 |
-| Power on the workload (TT) | | 13.0 mW (sign-off) | 313.6 mW with the 16 tiles at 13.0 mW each (sign-off; estimate, SRAMs at 3 mW each) | 10 |
-| Static IR drop | 0.5% tile, 2.5% top | 0.13% (sign-off) | 1.31% VDD, 2.18% VSS (sign-off; estimate) | 10 |
+| Power on the workload (TT) | | 13.0 mW (sign-off) | 313.6 mW with the 16 tiles at 13.0 mW each (sign-off; estimate, SRAMs at 3 mW each) | 12 |
+| Static IR drop | 0.5% tile, 2.5% top | 0.13% (sign-off) | 1.31% VDD, 2.18% VSS (sign-off; estimate) | 12 |
 | Channels between tiles | at most 10 um | | 1.728 um | 9 |
-| Router and deck violations | 0 | 0, deck passes (sign-off, 36 of 50 windows) | 0, deck passes (sign-off, 173 of 861 windows) | 10 |
-| Slew at every pin | at most 250 ps | passes (sign-off) | passes (sign-off) | 10 |
-| Coverage of the testbench | 90% lines and branches | 100% / 100% (tile RTL) | 99.06% / 98.70% | 10 |
-| Mutants caught | 85% all, 70% control | 100% / 100% (30 of 30, 18 of 18) | 96.7% / 95% (29 of 30, 19 of 20) | 10 |
+| Router and deck violations | 0 | 0, deck passes (sign-off, 36 of 50 windows) | 0, deck passes (sign-off, 173 of 861 windows) | 12 |
+| Slew at every pin | at most 250 ps | passes (sign-off) | passes (sign-off) | 12 |
+| Coverage of the testbench | 90% lines and branches | 100% / 100% (tile RTL) | 99.06% / 98.70% | 12 |
+| Mutants caught | 85% all, 70% control | 100% / 100% (30 of 30, 18 of 18) | 96.7% / 95% (29 of 30, 19 of 20) | 12 |
 | Cells | about 18,000 tile, 27,000 top (plan) | 14,204 placed | 29,744 placed (tiles as macros) | 9 |
+
+The block is built at `LANES = 16`, the top of the accepted range of 8 to
+16, which comes nearest the plan's 315,000 cells: 16 x 14,204 + 29,744 =
+257,008 placed cells in run 9. The specification's planned sizes were
+corrected to the measured ones rather than padding the logic (floorplan
+note, Cell and area estimate).
 
 ## What is closed and what is open
 
@@ -58,26 +65,46 @@ Closed:
   Verilator runs, at RTL and at gate level (synthesized and final netlists of
   both levels, from three random start states and from all ones).
 - Both levels routed with no router violation, GDS and views, rebuilt from an
-  empty build folder with identical figures (run 10, and CI at four threads).
-- The top is signed off: its second whole run ends SIGNOFF PASS (run 10).
-- The tile is signed off: its whole run ends SIGNOFF PASS (run 10, testbench
-  of `73a2f0f`).
+  empty build folder with identical layouts (run 10; run 12 and CI at
+  commit `17184ac` built byte-identical routed DEFs with run 10's figures).
+- Both levels are signed off: one `make signoff` at commit `17184ac` ends
+  SIGNOFF PASS for the tile (26 checks) and the top (29 checks), with every
+  own check passing (run 12, 6,049 s).
+- Hand-off: `make handoff` collects GDS, LEF, Liberty for SS, TT and FF in
+  the functional and the shift mode, netlist, SPEF and constraints of both
+  levels, with the stage slack and fanout reports of the routed databases
+  (integration notes, Hand-off views).
 - Own checks, each seen to fail on bad inputs (`tests/checks`,
-  `tests/gates`): floorplan and scan targets, SLVT share, fanout, stage slack
-  (52.6 to 121.2 ps, a 68.6 ps band), latency, flow results, flat timing
-  across the hierarchy (SS setup +40.3 ps, FF hold +6.3 ps), the
+  `tests/gates`, `tests/formal`): floorplan and scan targets, SLVT share,
+  register fanout (8 loads at most in the tile, 5 at the top), stage slack
+  (52.6 to 121.2 ps, a 68.6 ps band), latency (16 cycles), flow results, flat
+  timing across the hierarchy (SS setup +40.3 ps, FF hold +6.3 ps), the
   pass-through's three registers on all 257 bits, a scan shift through every
   chain at both levels and a four-state reset simulation with no unknown
-  control output. All pass on run 10.
-- `make ci` passes (26 steps, 0 failed) in a fresh clone with an empty home
-  folder, at commit `42e44d1` (2080 s).
+  control output all pass in run 12. The flat check also runs with the
+  shift constraints, which times the scan chains across the tile edge (run
+  12: SS setup +360.5 ps, FF hold +6.3 ps). The SLVT share is checked by
+  `make ci` (22.5% and 8.6% at commit `17184ac`, on run 12's layouts).
+- Formal checks of the two surviving top mutants (`make formal`,
+  `tests/formal/README.rst`). The correlator's clock gate enable held at 1 is
+  proved equivalent at the loop's ports by k-induction. The coefficient window
+  held at 1 is proved equal at every tile load.
+- `make ci` passes (30 steps, 0 failed, formal checks included) in a fresh
+  clone with an empty home folder, at commit `17184ac` (2,228 s, beside run
+  12).
 
 Open (`signoff/pending` lists the unconstrained endpoints and the cell
 limits):
-- Two mutants of the top survive (the correlator's clock gate enable held at
-  1, the coefficient window held at 1). The reasoning in
-  `runs/09-testbench-mutants.rst` says why no output shows them; it is not a
-  proof, and no test catches them.
+- The sign-off command still counts the two top mutants as survivors (29 of
+  30 and 19 of 20 caught). The coefficient window mutant changes the
+  coefficient bus between tile loads, which no port of the top shows, and the
+  testbench may not look inside the design, so no test can catch it. The step
+  from the loop's tile loads to the top's ports is read from the RTL, not
+  proved.
+- The sign-off command's RTL check is not a full proof: 146 of 6,517 compare
+  points of the tile and 34 of 19,481 of the top rest on 20,000 random
+  cycles. The equivalence step of `make ci` proves both final netlists equal
+  to the RTL.
 - The flow's own report counts 11 endpoints that only scan inputs and the
   unread `paddr[1:0]` feed as unconstrained.
 - The locked cell limits (36,000 tile, 54,000 top) are twice the
@@ -85,7 +112,9 @@ limits):
 - The skew loop settles on false skews for tones commensurate with the
   4080-sample bank (specification, Limits of the estimate).
 - The deck ran on the windows the sign-off command drew (36 of 50 at the
-  tile, 173 of 861 at the top), not on the whole die.
+  tile, 173 of 861 at the top), not on the whole die. Further draws passed
+  too (seeds 2 to 4 at the tile, 2 and 3 at the top, run 12), but their
+  union is not reported.
 
 ## RTL freeze
 
@@ -105,6 +134,8 @@ The sign-off command `signoff` is required; only SIGNOFF PASS signs off.
     make ci                    # the test command: model, checks, flow, equivalence, early sign-off, gate-level tests, layout checks, testbench and mutants
     make signoff               # every level to GDS, the gate-level tests, the layout checks and the whole sign-off of each level, recorded
     make unit-tests            # tile, loop and infrastructure unit tests
+    make formal                # formal checks of the two surviving mutants of the top
+    make handoff               # GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the fanout and stage slack reports of both levels, under build/handoff/
     make picture               # the layout picture above
 
 `make ci` ends with a line `N passed, M failed`. Steps that fail and are listed
