@@ -91,7 +91,7 @@ Closed:
   held at 1 is proved equal at every tile load.
 - `make ci` passes (30 steps, 0 failed, formal checks included) in a fresh
   clone with an empty home folder, at commit `17184ac` (2,228 s, beside run
-  12).
+  12) and again at `f54a91e`, which changes only records (2,547 s).
 
 Open (`signoff/pending` lists the unconstrained endpoints and the cell
 limits):
