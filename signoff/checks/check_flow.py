@@ -27,8 +27,10 @@ def read_lines(path):
 
 
 # ARGUMENTS
-parser = argparse.ArgumentParser(usage="check_flow.py [--pending FILE] [--messages FILE] LEVEL DIR STAGE...")
+USAGE = "check_flow.py [--pending FILE] [--accepted FILE] [--messages FILE] LEVEL DIR STAGE..."
+parser = argparse.ArgumentParser(usage=USAGE)
 parser.add_argument("--pending", default=os.path.join(ROOT, "signoff", "pending"))
+parser.add_argument("--accepted", default=os.path.join(ROOT, "signoff", "unconstrained"))
 parser.add_argument("--messages", default=os.path.join(ROOT, "tools", "flow_messages.txt"))
 parser.add_argument("level")
 parser.add_argument("folder")
@@ -36,7 +38,7 @@ parser.add_argument("stages", nargs="+")
 try:
     arguments = parser.parse_args()
 except SystemExit:
-    verdict(False, "-", "usage: check_flow.py [--pending FILE] [--messages FILE] LEVEL DIR STAGE...")
+    verdict(False, "-", f"usage: {USAGE}")
 level = arguments.level
 last = arguments.stages[-1]
 routed = ROUTE_STAGE in arguments.stages
@@ -68,6 +70,42 @@ for line in read_lines(report_path):
         sections[-1][1].append(line)
 if not sections:
     verdict(False, "-", f"unparsed report {report_path}: no section")
+
+# UNCONSTRAINED ENDPOINTS
+# The section names every endpoint after the count line. An endpoint passes only when signoff/unconstrained
+# has a row 'LEVEL:NAME REASON' for it, and a row that names no listed endpoint of the level fails too.
+accepted = {}
+if os.path.exists(arguments.accepted):
+    for number, line in enumerate(read_lines(arguments.accepted), 1):
+        fields = line.split(None, 1)
+        if not fields or fields[0].startswith("#"):
+            continue
+        if len(fields) != 2 or ":" not in fields[0]:
+            verdict(False, "-", f"unparsed line {number} of {arguments.accepted}: {line.strip()}")
+        name_level, name = fields[0].split(":", 1)
+        if name_level == level:
+            accepted[name] = fields[1].strip()
+endpoint_titles = [title for title, _ in sections if title == "Unconstrained endpoints"]
+if len(endpoint_titles) > 1:
+    verdict(False, "-", f"unparsed report {report_path}: more than one section 'Unconstrained endpoints'")
+endpoints = []
+endpoint_count = 0
+for title, body in sections:
+    if title != "Unconstrained endpoints":
+        continue
+    for line in body:
+        found = re.fullmatch(r"Warning: There (?:is|are) (\d+) unconstrained endpoints?\.?", line.strip())
+        if found:
+            endpoint_count += int(found.group(1))
+        elif line.startswith("  ") and line.strip() and " " not in line.strip():
+            endpoints.append(line.strip())
+        elif line.strip():
+            verdict(False, "-", f"unparsed report {report_path}: '{line.strip()}' under '{title}'")
+if len(endpoints) != endpoint_count:
+    verdict(False, "-", f"unparsed report {report_path}: {endpoint_count} unconstrained endpoints counted, "
+                        f"{len(endpoints)} named")
+unaccepted = [name for name in endpoints if name not in accepted]
+stale = sorted(name for name in accepted if name not in endpoints)
 
 slacks = {"setup": [], "hold": []}
 for title, body in sections:
@@ -101,7 +139,8 @@ for path in logs:
     if not ends or not re.fullmatch(r"time \d+ s", ends[-1].strip()):
         verdict(False, "-", f"unfinished log {path}")
     texts.append((path, lines))
-texts.append((report_path, [line for _, body in sections for line in body]))
+texts.append((report_path, [line for title, body in sections if title != "Unconstrained endpoints"
+                             for line in body]))
 
 faults = {item: [] for item in ITEMS}
 counts = {}
@@ -135,6 +174,12 @@ for title, _ in sections:
 for item, (value, path, line) in counts.items():
     if value:
         faults[item].append(f"{os.path.basename(path)}: {line}")
+for name in unaccepted:
+    faults["unconstrained"].append(f"{os.path.basename(report_path)}: endpoint {name} has no row in "
+                                   f"{os.path.basename(arguments.accepted)}")
+for name in stale:
+    faults["unconstrained"].append(f"{os.path.basename(arguments.accepted)}: the row {level}:{name} names no "
+                                   f"unconstrained endpoint")
 
 # PENDING
 # signoff/pending holds a row 'KEY REASON' for each open item. The keys here are flow/LEVEL:ITEM, because
@@ -180,8 +225,13 @@ for item in ITEMS:
     else:
         text = "no fault in the logs"
     judged += 1
+    if item == "unconstrained" and not problems and endpoints:
+        text = f"{len(endpoints)} endpoints, each with a row in {os.path.basename(arguments.accepted)}"
     if not problems:
         print(f"  {item:14} pass  {text}")
+        if item == "unconstrained":
+            for name in endpoints:
+                print(f"  {'':14}       {name}: {accepted[name]}")
         if pending(item):
             print(f"  note: the row {pending(item)[0]} covers nothing that fails")
         continue

@@ -294,7 +294,7 @@ flow_copy() {
     rm -rf "$work/$1"
     cp -r tests/checks/flow "$work/$1"
 }
-flow="$checks/check_flow.py --pending $work/nothing.pending --messages tools/flow_messages.txt"
+flow="$checks/check_flow.py --pending $work/nothing.pending --accepted $work/nothing.accepted --messages tools/flow_messages.txt"
 stages="floorplan place"
 run flow_good pass "" $flow tsc_tile tests/checks/flow $stages
 flow_copy flow_setup
@@ -309,8 +309,19 @@ flow_copy flow_sdc
 sed -i "1i [WARNING STA-0363] pin 'u_core/nothing/D' not found." $work/flow_sdc/logs/place.log
 run flow_sdc_no_match fail "failing: sdc" $flow tsc_tile $work/flow_sdc $stages
 flow_copy flow_unconstrained
-sed -i '/^== Unconstrained endpoints$/a Warning: There are 3 unconstrained endpoints.' $work/flow_unconstrained/reports/place.rpt
+sed -i '/^== Unconstrained endpoints$/a Warning: There is 1 unconstrained endpoint.\n  u_out/sum_reg/D' $work/flow_unconstrained/reports/place.rpt
 run flow_unconstrained fail "failing: unconstrained" $flow tsc_tile $work/flow_unconstrained $stages
+printf 'tsc_tile:u_out/sum_reg/D  test row\n' > $work/flow.accepted
+run flow_unconstrained_accepted pass "" $checks/check_flow.py --pending $work/nothing.pending --accepted $work/flow.accepted \
+  tsc_tile $work/flow_unconstrained $stages
+run flow_accepted_stale fail "names no unconstrained endpoint" $checks/check_flow.py --pending $work/nothing.pending \
+  --accepted $work/flow.accepted tsc_tile tests/checks/flow $stages
+printf 'tsc_tile:u_out/sum_reg/D\n' > $work/flow_reasonless.accepted
+run flow_accepted_no_reason fail "unparsed line 1" $checks/check_flow.py --pending $work/nothing.pending \
+  --accepted $work/flow_reasonless.accepted tsc_tile $work/flow_unconstrained $stages
+flow_copy flow_unnamed
+sed -i '/^== Unconstrained endpoints$/a Warning: There are 3 unconstrained endpoints.' $work/flow_unnamed/reports/place.rpt
+run flow_unconstrained_unnamed fail "3 unconstrained endpoints counted, 0 named" $flow tsc_tile $work/flow_unnamed $stages
 flow_copy flow_no_supply
 sed -i '/^== Supply$/d' $work/flow_no_supply/reports/place.rpt
 run flow_supply_unreported fail "supply         FAIL  not reported" $flow tsc_tile $work/flow_no_supply $stages
