@@ -60,14 +60,15 @@ ci-fault-tests:
 	bash tests/checks/run_fault_tests.sh
 
 # FORMAL
-# The loop's two surviving mutants must be proved, and the two bad cases must each end in a counterexample.
+# The loop's two surviving mutants and the tile and top steps must be proved, and the five bad cases must each
+# end in a counterexample.
 .PHONY: formal
 formal: ci-formal
 ci-formal:
 	BUILD_DIR=$(CI_DIR)/formal bash tests/formal/run.sh
 	@BUILD_DIR=$(CI_DIR)/formal-bad bash tests/formal/run.sh --bad | tee $(CI_DIR)/formal-bad.log; \
 	found=$$(grep -c '^PROOF .* FAIL counterexample' $(CI_DIR)/formal-bad.log); \
-	[ $$found -eq 2 ] || { echo "formal: $$found of 2 bad cases failed"; exit 1; }
+	[ $$found -eq 5 ] || { echo "formal: $$found of 5 bad cases failed"; exit 1; }
 
 # GATE-LEVEL TESTS
 $(addprefix ci-,$(GATES_TARGETS)): ci-%: %
