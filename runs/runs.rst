@@ -140,3 +140,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 9
      - ``12-clean-signoff.rst``
+   * - 13
+     - both
+     - gds and views, one ``make signoff`` from a fresh clone at commit ``e235dbb`` (flow check's endpoint list; routed DEFs equal to run 12's)
+     - tile +56.4, top +43.2 (sign-off); flat check SS +40.3
+     - 0
+     - tile +6.4, top +6.8 (sign-off, FF); flat check FF +6.3
+     - 0
+     - 0
+     - as run 9
+     - ``13-signoff-after-checks.rst``
