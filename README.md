@@ -101,8 +101,9 @@ Closed:
   top hands every tile and port equal values when the loop's tile loads are
   equal. Five bad cases, three of them new, end in counterexamples.
 - `make ci` passes (30 steps, 0 failed, formal checks included) in a fresh
-  clone with an empty home folder, at commit `17184ac` (2,228 s, beside run
-  12) and again at `f54a91e`, which changes only records (2,547 s).
+  clone with an empty home folder, at commit `e235dbb` (2,486 s, beside run
+  13) and at `16e04d9` with the tile and top proofs (2,558 s); the commits
+  after it change only records. Earlier passes: `17184ac` and `f54a91e`.
 
 Open (`signoff/pending` lists the cell limits):
 - The sign-off command still counts the two top mutants as survivors (29 of
