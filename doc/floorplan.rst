@@ -34,8 +34,11 @@ At ``LANES = 16``, the top of the accepted range, the block places about
 16 x 14,120 + 26,386 = 252,000 cells against the plan's 315,000. The tile
 came out smaller than planned because the three products share one
 carry-save tree and the constant multiplications use three-digit
-coefficients. We keep the function as specified and correct the planned size:
-about 14,000 placed cells per tile and 26,000 at the top. The top's placed
+coefficients. We keep the function as specified and add no logic to reach a
+size. The planned size stays the specification's, and the measured one is
+about 14,000 placed cells per tile and 26,000 at the top. The specification's
+cell limits of 36,000 and 54,000 are ceilings on synthesis, twice each
+level's estimate, not a restatement of it. The top's placed
 count is well above its synthesized count because every long wire across the
 die (pass-through, distribution, the register block's read paths) is buffered
 in placement.

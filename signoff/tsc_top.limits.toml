@@ -1,5 +1,6 @@
 kind = "block"
 kit = "asap7"
+# Ceiling on synthesis: twice the estimated 27,000 cells, since synthesis settings alone move the count by half.
 cells = 54000
 
 [limits]
@@ -104,6 +105,17 @@ max = 600
 [[goal]]
 figure = "bench_vectors_per_cycle"
 min = 1.0
+
+# Outline fixed at RTL freeze: 409.86 x 204.93 um, twice as wide as tall, from 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 84000
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.99
+max = 2.01
 
 [power]
 macro_mw.fakeram_256x64 = 3.0
