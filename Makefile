@@ -224,8 +224,8 @@ $(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/reports/power_sour
 
 # The README's picture of the routed top, committed with its generator.
 .PHONY: picture
-picture: $(BUILD)/tsc_top/tsc_top.gds flow/common/picture.py
-	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/tsc_top/tsc_top.gds doc/tsc_top.png 800 400
+picture: $(BUILD)/tsc_top/$(tsc_top_LAST).def $(KIT_LEFS) $(tsc_top_MACRO_LEFS) flow/common/picture.py
+	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/tsc_top/$(tsc_top_LAST).def doc/tsc_top.png $(KIT_LEFS) $(tsc_top_MACRO_LEFS)
 
 # The top's sign-off configuration includes the bump list, so the level's target builds it.
 tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
