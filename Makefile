@@ -28,6 +28,9 @@ KIT_GDS = $(foreach vt,L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KIT_LYT = $(KIT_DIR)/KLayout/asap7.lyt
 PYTHON_EXE ?= /opt/eda/bin/python3
 STREAM = $(PYTHON_EXE) flow/common/gds.py
+KIT_RC = $(KIT_DIR)/setRC.tcl
+OPENROAD ?= openroad
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 STREAM_VERSION := $(shell $(PYTHON_EXE) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null)
 
 # TILE
@@ -138,9 +141,21 @@ $(foreach corner,$($(1)_VIEWS),$(eval $(call view_rules,$(1),$(corner))))
 $(BUILD)/$(1)/views/$(1).v.sig: $(BUILD)/$(1)/$($(1)_LAST).odb flow/common/netlist.tcl $(call layout_inputs,$(1)) FORCE
 	$$(call sign,$(PNR_VERSION))
 
-$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef &: $(BUILD)/$(1)/views/$(1).v.sig
+$(BUILD)/$(1)/views/$(1).v: $(BUILD)/$(1)/views/$(1).v.sig
 	$$(call run,$(BUILD)/$(1)/logs/netlist.log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb) \
-	  OUTPUT=$(BUILD)/$(1)/views/$(1).v OUTPUT_SPEF=$(BUILD)/$(1)/views/$(1).spef $(PNR) flow/common/netlist.tcl)
+	  OUTPUT=$$@ $(PNR) flow/common/netlist.tcl)
+
+# The parasitics come from OpenROAD's extraction of the routed DEF with the kit's via resistances, as the
+# sign-off's do. The layout tool's own extraction left the tile 3.8 ps short of the sign-off's setup slack.
+$(BUILD)/$(1)/views/$(1).spef.sig: $(BUILD)/$(1)/$($(1)_LAST).def flow/common/spef.tcl flow/common/vias.tcl \
+  flow/common/kit.tcl $(KIT_RC) $($(1)_MACRO_LEFS) FORCE
+	$$(call sign,$(OPENROAD_VERSION))
+
+$(BUILD)/$(1)/views/$(1).spef: $(BUILD)/$(1)/views/$(1).spef.sig
+	$$(call run,$(BUILD)/$(1)/logs/spef.log,INPUT=$(BUILD)/$(1)/$($(1)_LAST).def MACRO_LEFS="$($(1)_MACRO_LEFS)" \
+	  OUTPUT=$$@ $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/spef.tcl)
+
+$(foreach mode,func shift,$(foreach corner,$($(1)_VIEWS),$(eval $(call handoff_sdc_rules,$(1),$(mode),$(corner)))))
 
 $(BUILD)/$(1)/$(1).gds.sig: $(BUILD)/$(1)/$($(1)_LAST).def flow/common/gds.py $(KIT_LYT) $(KIT_LEFS) $(KIT_GDS) \
   $($(1)_MACRO_LEFS) $($(1)_MACRO_GDS) FORCE
@@ -151,13 +166,14 @@ $(BUILD)/$(1)/$(1).gds: $(BUILD)/$(1)/$(1).gds.sig
 	  --lef $(KIT_LEFS) $($(1)_MACRO_LEFS) --gds $(KIT_GDS) $($(1)_MACRO_GDS) \
 	  $(if $($(1)_GDS_ALLOW_EMPTY),--allow-empty '$($(1)_GDS_ALLOW_EMPTY)') --out $$@)
 
-.PHONY: $(1) $(1)-synth $(1)-views $(1)-gds clean-$(1)
+.PHONY: $(1) $(1)-synth $(1)-views $(1)-gds $(1)-handoff-sdc clean-$(1)
 $(1): $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/reports/$($(1)_LAST).rpt $(1)-views $(if $($(1)_STREAM),$(1)-gds)
 $(1)-synth: $(BUILD)/$(1)/synth.v
 $(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(corner).lib \
   $(BUILD)/$(1)/views/$(1)_shift_$(corner).lib) \
   $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef)
 $(1)-gds: $(BUILD)/$(1)/$(1).gds
+$(1)-handoff-sdc: $(foreach mode,func shift,$(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc))
 
 clean-$(1):
 	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def *.gds synth.* logs reports views)
@@ -204,7 +220,48 @@ $(BUILD)/$(1)/views/$(1)_shift_$(2).lib: $(BUILD)/$(1)/views/$(1)_shift_$(2).lib
 	  SDC=$($(1)_SHIFT_SDC) MACRO_LIBS="$(call $(1)_SHIFT_MACRO_LIBS,$(2))" OUTPUT=$$@ $(PNR) flow/common/timing_view.tcl)
 endef
 
+# Hand-off constraints, one file a mode and corner. The port budgets name the register that the sign-off's
+# helper finds nearest the mean clock arrival in a session of that corner, so the file stands alone.
+define handoff_sdc_rules
+$(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc.sig: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/views/$(1).spef \
+  flow/common/handoff_sdc.tcl flow/common/kit.tcl $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC)) \
+  $(call $(1)_$(if $(filter shift,$(2)),SHIFT_)MACRO_LIBS,$(3)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc.sig
+	$$(call run,$(BUILD)/$(1)/logs/handoff-sdc-$(2)-$(3).log,DESIGN=$(1) INPUT=$(BUILD)/$(1)/$($(1)_LAST).odb \
+	  SPEF=$(BUILD)/$(1)/views/$(1).spef CORNER=$(call upper,$(3)) \
+	  SDC=$(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC)) \
+	  MACRO_LIBS="$(call $(1)_$(if $(filter shift,$(2)),SHIFT_)MACRO_LIBS,$(3))" OUTPUT=$$@ $(PNR) flow/common/handoff_sdc.tcl)
+endef
+
 $(foreach level,tsc_tile tsc_top,$(eval $(call level_rules,$(level))))
+
+# PATH REPORTS
+# The five worst setup paths at the slow corner and hold paths at the fast one, of each level and mode, on the
+# last stage's database. $(call path_rules,LEVEL,MODE,CHECK,CORNER)
+path_sdc = $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC))
+path_libs = $(if $(filter shift,$(2)),$(call $(1)_SHIFT_MACRO_LIBS,$(3)),$(call $(1)_MACRO_LIBS,$(3)))
+PATH_MODES = func shift
+PATH_CHECKS = setup-ss hold-ff
+
+define path_rules
+$(BUILD)/$(1)/reports/paths-$(2)-$(3)-$(4).sig: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/views/$(1).spef \
+  flow/common/paths.tcl flow/common/kit.tcl $(call path_sdc,$(1),$(2)) $(call path_libs,$(1),$(2),$(4)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/reports/paths-$(2)-$(3)-$(4).rpt: $(BUILD)/$(1)/reports/paths-$(2)-$(3)-$(4).sig
+	$$(call run,$(BUILD)/$(1)/logs/paths-$(2)-$(3)-$(4).log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb,$(4)) \
+	  SDC=$(call path_sdc,$(1),$(2)) MACRO_LIBS="$(call path_libs,$(1),$(2),$(4))" SPEF=$(BUILD)/$(1)/views/$(1).spef \
+	  CHECK=$(3) OUTPUT=$$@ \
+	  $(PNR) flow/common/paths.tcl)
+endef
+
+$(foreach level,$(LEVELS),$(foreach mode,$(PATH_MODES),$(foreach check,$(PATH_CHECKS),\
+  $(eval $(call path_rules,$(level),$(mode),$(firstword $(subst -, ,$(check))),$(lastword $(subst -, ,$(check))))))))
+
+.PHONY: paths
+paths: $(foreach level,$(LEVELS),$(foreach mode,$(PATH_MODES),$(foreach check,$(PATH_CHECKS),$(BUILD)/$(level)/reports/paths-$(mode)-$(check).rpt)))
 
 # TOP STREAM AND SUPPLIES
 # The kit has no layout of its SRAMs: the stream takes a cell with their outline alone, so that they stay black
@@ -237,13 +294,13 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_REPORTS = check-fanout-tsc_tile:tsc_tile/fanout.rpt check-stage-slack:tsc_tile/stage_slack.rpt \
   check-fanout-tsc_top:tsc_top/fanout.rpt
 .PHONY: handoff
-handoff: $(LEVELS)
+handoff: $(LEVELS) $(addsuffix -handoff-sdc,$(LEVELS))
 	rm -rf $(HANDOFF_DIR)
 	@set -e; \
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
-	    $(BUILD)/$$level/views/$$level.spef $(BUILD)/$$level/views/$${level}_*.lib constraints/$${level}_*.sdc \
+	    $(BUILD)/$$level/views/$$level.spef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.sdc \
 	    $(HANDOFF_DIR)/$$level/; \
 	done; \
 	for entry in $(HANDOFF_REPORTS); do \
@@ -255,6 +312,32 @@ handoff: $(LEVELS)
 	done; \
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off in $(HANDOFF_DIR)"
+
+# The hand-off alone, timed in a session of each mode and corner that reads nothing else but the kit, must
+# give the sign-off's setup slack at SS and hold slack at FF within 1 ps. The top takes the tile's functional
+# views in both modes, as its sign-off does.
+HANDOFF_TIMING = $(HANDOFF_DIR)/timing.rpt
+handoff_macro_libs = $(if $(filter tsc_top,$(1)),$(KIT_DIR)/lib/NLDM/fakeram_256x64.lib $(HANDOFF_DIR)/tsc_tile/tsc_tile_$(2).lib)
+.PHONY: handoff-timing
+handoff-timing:
+	@mkdir -p $(HANDOFF_DIR)/logs
+	@rm -f $(HANDOFF_TIMING).sessions
+	@set -e; \
+	for level in $(LEVELS); do \
+	  for mode in func shift; do \
+	    for session in ss:setup ff:hold; do \
+	      corner=$${session%%:*}; check=$${session#*:}; log=$(HANDOFF_DIR)/logs/$$level-$$mode-$$check.log; \
+	      case $$level in tsc_top) libs="$(call handoff_macro_libs,tsc_top,$$corner)" ;; *) libs="" ;; esac; \
+	      DESIGN=$$level MODE=$$mode CORNER=$$(echo $$corner | tr a-z A-Z) CHECK=$$check \
+	        NETLIST=$(HANDOFF_DIR)/$$level/$$level.v SPEF=$(HANDOFF_DIR)/$$level/$$level.spef \
+	        SDC=$(HANDOFF_DIR)/$$level/$${level}_$${mode}_$$corner.sdc MACRO_LIBS="$$libs" \
+	        $(PNR) flow/common/handoff_timing.tcl > $$log 2>&1 || { tail -n 20 $$log; exit 1; }; \
+	      grep '^HANDOFF ' $$log >> $(HANDOFF_TIMING).sessions; \
+	    done; \
+	  done; \
+	done
+	set -o pipefail; signoff/checks/check_handoff_timing.py $(HANDOFF_TIMING).sessions \
+	  $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json) | tee $(HANDOFF_TIMING)
 
 FORCE:
 include tests/gates/gates.mk

@@ -288,6 +288,28 @@ printf 'FIGURE latency_cycles 16\nFIGURE latency_cycles 15\n' > $work/latency_tw
 run latency_differs fail "latency differs between runs" $latency $work/latency_two.txt
 run latency_missing_log fail "missing input" $latency $work/nothing.log
 
+# HAND-OFF TIMING
+handoff=$checks/check_handoff_timing.py
+cat > $work/handoff_report.json <<'END'
+{"figures": {"setup_slack_func_SS_ns": 0.0564, "hold_slack_func_FF_ns": 0.0064,
+             "setup_slack_shift_SS_ns": 9.3157, "hold_slack_shift_FF_ns": 0.0064}}
+END
+handoff_lines() {
+    printf 'HANDOFF tsc_tile func SS setup %s ps\nHANDOFF tsc_tile func FF hold 6.400 ps\n' "$1"
+    printf 'HANDOFF tsc_tile shift SS setup 9315.700 ps\nHANDOFF tsc_tile shift FF hold 6.400 ps\n'
+}
+handoff_lines 56.300 > $work/handoff_good.txt
+run handoff_good pass "" $handoff $work/handoff_good.txt tsc_tile=$work/handoff_report.json
+handoff_lines 54.100 > $work/handoff_far.txt
+run handoff_setup_differs fail "tsc_tile func SS setup differs by -2.300 ps" $handoff $work/handoff_far.txt \
+  tsc_tile=$work/handoff_report.json
+head -n 3 $work/handoff_good.txt > $work/handoff_short.txt
+run handoff_session_missing fail "no session for tsc_tile shift FF hold" $handoff $work/handoff_short.txt \
+  tsc_tile=$work/handoff_report.json
+handoff_lines n/a > $work/handoff_garbled.txt
+run handoff_unparsed fail "unparsed line 1" $handoff $work/handoff_garbled.txt tsc_tile=$work/handoff_report.json
+run handoff_no_report fail "cannot read the figures" $handoff $work/handoff_good.txt tsc_tile=$work/nothing.json
+
 # FLOW RESULTS
 # flow_copy NAME: a copy of the placed test result in $work/NAME, to be damaged by the caller.
 flow_copy() {
