@@ -339,6 +339,37 @@ handoff-timing:
 	set -o pipefail; signoff/checks/check_handoff_timing.py $(HANDOFF_TIMING).sessions \
 	  $(foreach level,$(LEVELS),$(level)=$(BUILD)/signoff/$(level)/report.json) | tee $(HANDOFF_TIMING)
 
+# INTEGRATION TABLES
+# The integration notes include the pin and scan tables, which are generated from the routed levels and
+# committed, and quote the clock latency reports.
+.PHONY: pin-tables scan-table clock-latency
+pin-tables: doc/pins_tsc_top.rst doc/pins_tsc_tile.rst
+
+define pin_table_rules
+doc/pins_$(1).rst: $(BUILD)/$(1)/views/$(1).lef flow/common/pin_table.py
+	python3 flow/common/pin_table.py $$< pin-tables > $$@
+endef
+$(foreach level,tsc_tile tsc_top,$(eval $(call pin_table_rules,$(level))))
+
+scan-table: doc/scan_chains.rst
+doc/scan_chains.rst: $(BUILD)/tsc_top/$(tsc_top_LAST).def $(BUILD)/tsc_tile/$(tsc_tile_LAST).def flow/common/scan_table.py
+	python3 flow/common/scan_table.py $(BUILD)/tsc_top/$(tsc_top_LAST).def $(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
+	  scan-table > $@
+
+LATENCY_CORNERS = ss ff
+clock-latency: $(foreach level,$(LEVELS),$(foreach corner,$(LATENCY_CORNERS),$(BUILD)/$(level)/reports/clock_latency-$(corner).rpt))
+
+define clock_latency_rules
+$(BUILD)/$(1)/reports/clock_latency-$(2).sig: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/views/$(1).spef \
+  flow/common/clock_latency.tcl $(call layout_inputs,$(1)) FORCE
+	$$(call sign,$(PNR_VERSION))
+
+$(BUILD)/$(1)/reports/clock_latency-$(2).rpt: $(BUILD)/$(1)/reports/clock_latency-$(2).sig
+	$$(call run,$(BUILD)/$(1)/logs/clock_latency-$(2).log,$(call layout_env,$(1),$(BUILD)/$(1)/$($(1)_LAST).odb,$(2)) \
+	  SPEF=$(BUILD)/$(1)/views/$(1).spef REPORT=$$@ $(PNR) flow/common/clock_latency.tcl)
+endef
+$(foreach level,tsc_tile tsc_top,$(foreach corner,$(LATENCY_CORNERS),$(eval $(call clock_latency_rules,$(level),$(corner)))))
+
 FORCE:
 include tests/gates/gates.mk
 include signoff/checks/checks.mk

@@ -2,10 +2,19 @@
 Integration notes
 =================
 
-These notes are for the chip integrator who places ``tsc_top`` in a receive
-channel. Ports, registers and their timing are in the interface specification
-(``doc/interface.rst``); the floorplan and grid are derived in
-``doc/floorplan.rst``.
+``tsc_top`` is the time-skew correction back end of a 16-way time-interleaved
+RF-sampling ADC, hardened in ASAP7 as one block of 409.86 x 204.93 um. It
+contains sixteen copies of the hardened tile ``tsc_tile`` (40.608 x 95.04 um,
+instances ``g_lane[K].u_tile``), eleven 256x64 SRAMs (``fakeram_256x64``) and
+its own logic. It runs on ``clk`` at 1.35 GHz and on the APB clock ``pclk`` at
+100 MHz. The chip places it once, feeds it through bumps on its M9 straps and
+connects the signal pins at its edges.
+
+The ports and registers are specified in the interface specification, and the
+floorplan, grid and budgets are derived in the floorplan note (Floorplan,
+clocking and budgets). Sign-off figures below are those of run 13. Figures
+from our own reports were taken from the layouts of run 13, which are byte
+for byte those of run 12.
 
 Hand-off views
 ==============
@@ -66,44 +75,470 @@ Each timing view is written in a session with only its own corner loaded and
 from constraints without a driving cell on the clock port, so that the fast
 view carries the fast clock-to-output and no driver delay is counted twice.
 
-Clocks and resets
-=================
+Pins
+====
 
-- ``clk`` (``core_clk``, 740.7 ps) enters at the south edge centre and
-  ``pclk`` (``apb_clk``, 10 ns) at the west edge. They are asynchronous, and no
-  timing path between them needs to be met outside the block.
-- Both clocks must run while their resets are asserted.
-- ``rst_n`` must stay low for at least 64 ``clk`` cycles and 4 ``pclk``
-  periods, and ``presetn`` for at least 4 ``pclk`` periods. Both are
-  synchronized inside, so they may be driven from any clock or none.
-- In scan shift both clocks run at 10 ns with ``scan_en = 1``. Chains 0 to 7
-  are on ``clk`` and chain 8 on ``pclk``.
+Every signal pin of the top stands on the die edge, on M7 at the north and
+south edges and on M6 at the west and east edges. The converter input and
+``clk`` are on the south edge, the downconverter output on the north edge, the
+APB, the resets, the pass-through entry and the scan inputs on the west edge,
+and the pass-through exit and the scan outputs on the east edge. The tables
+below are generated from the abstracts (``make pin-tables``). Positions are
+pin centres along the edge, measured from the south-west corner, so from west
+to east on the north and south edges and from south to north on the west and
+east edges. A bus that other pins split into stretches more than 10 um apart
+has a row for each stretch.
+
+.. include:: pins_tsc_top.rst
+
+The supply pins are the grid's straps. The chip connects VDD and VSS at the
+bumps on the M9 straps only (see Power). The abstract also lists supply shapes
+on M1, M2, M5 and M8, to which the chip does not connect.
+
+The tile is hardened once and is placed by the top. Its pins all face the
+spine on the south edge, the window bits on M3 in order and the rest on M5
+between the power straps. Its table matters only where the tile is reused.
+
+.. include:: pins_tsc_tile.rst
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Clock
+     - Period, mode func
+     - Period, mode shift
+     - Uncertainty, setup and hold
+   * - ``clk``
+     - ``core_clk``
+     - 740.7 ps
+     - 10 ns
+     - 22 ps, 8 ps
+   * - ``pclk``
+     - ``apb_clk``
+     - 10 ns
+     - 10 ns
+     - 300 ps, 8 ps
+
+The two clocks are asynchronous. Every crossing passes a synchronizer or
+carries data held under a synchronized handshake inside the block, so no path
+between them needs to be timed outside. The block was timed with 5% OCV on
+cell and net delays, with the uncertainties above, and any chip jitter beyond
+them comes out of the port budgets.
+
+Insertion delay
+---------------
+
+The trees start at the clock pins. The top's tree balances its own registers,
+the SRAM clock pins and the tile clock pins, allowing for the tile's own
+insertion delay from its timing view. ``make clock-latency`` reports the
+latency on the routed databases with the hand-off SPEF and propagated
+clocks, one session per corner. The latency of a pin is taken midway between
+its early and late arrival, which takes the 5% derate out. The figures below
+come from the layouts of run 13.
+
+.. list-table:: Clock latency from the clock pin (ps)
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Sinks
+     - Pins
+     - SS min
+     - SS mean
+     - SS max
+     - FF min
+     - FF mean
+     - FF max
+   * - top
+     - ``clk``
+     - top registers
+     - 4,748
+     - 356.8
+     - 374.1
+     - 401.4
+     - 225.2
+     - 235.7
+     - 251.7
+   * - top
+     - ``clk``
+     - SRAM clock pins
+     - 11
+     - 366.4
+     - 373.0
+     - 382.4
+     - 230.5
+     - 233.4
+     - 235.8
+   * - top
+     - ``clk``
+     - tile clock pins
+     - 16
+     - 225.7
+     - 236.3
+     - 249.0
+     - 145.2
+     - 148.5
+     - 156.4
+   * - top
+     - ``clk``
+     - tile registers (tile pin plus tile latency)
+     - 34,672
+     - 362.2
+     - 375.7
+     - 391.9
+     - 227.4
+     - 233.4
+     - 244.4
+   * - top
+     - ``pclk``
+     - top registers
+     - 98
+     - 329.2
+     - 332.6
+     - 336.3
+     - 212.1
+     - 217.0
+     - 220.0
+   * - tile
+     - ``clk``
+     - tile registers
+     - 2,167
+     - 136.5
+     - 139.4
+     - 142.9
+     - 82.2
+     - 84.9
+     - 88.0
+
+With the derate applied, the earliest and latest ``clk`` arrivals at the top's
+registers are 331.7 and 430.4 ps at SS and 210.1 and 268.9 ps at FF. The
+sign-off's mean arrivals of run 13 (374.0 ps at SS and 235.7 ps at FF for
+``core_clk``, 332.5 ps and 216.9 ps for ``apb_clk``) agree with these within
+0.2 ps.
+
+The port budgets count from the mean arrival at the block's registers, and
+the port registers lie within 17.3 ps of it at SS (sign-off, run 13). To
+balance the chip's tree, the integrator brings the edge to the ``clk`` pin
+earlier than to the chip registers that talk to the block, by the mean latency
+(374 ps at SS and 236 ps at FF), and likewise to ``pclk`` (333 and 217 ps). The
+timing views carry these delays in their arcs, so chip-level timing with the
+views needs no added latency. The tile's view states its own insertion delay
+on ``clk`` as a clock tree path, which the top's tree builder used.
 
 Port timing
 ===========
 
-Port budgets count from the mean clock arrival at the block's port registers.
-The converter input has 300 ps of input delay, the downconverter output 330 ps
-of output delay, the pass-through 370 ps in and out, and APB 5 ns in and out.
-The insertion delay from ``clk`` to the port registers is given by the timing
-views; the integrator's tree has to deliver the block's clock that much earlier
-than the launching and capturing registers outside.
+The budgets below are those of the block's constraints. Each counts from the
+mean arrival of the named clock at the block's registers. An input delay is
+the time after that edge at which the data reaches the pin, and an output delay
+is the time that the chip needs from the pin to its capturing register's edge.
+With minimum delays of 0, the block's outputs may change from the reference
+edge on and its inputs must hold until that edge, so the chip's side of each
+path must be hold-clean by itself.
+
+.. list-table:: Top, mode func
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Clock
+     - Input delay max, min (ps)
+     - Output delay max, min (ps)
+   * - converter input
+     - ``adc_valid``, ``adc_data``
+     - ``core_clk``
+     - 300, 0
+     -
+   * - downconverter output
+     - ``ddc_valid``, ``ddc_data``
+     - ``core_clk``
+     -
+     - 330, 0
+   * - pass-through entry
+     - ``dac_in_valid``, ``dac_in_data``
+     - ``core_clk``
+     - 370, 0
+     -
+   * - pass-through exit
+     - ``dac_out_valid``, ``dac_out_data``
+     - ``core_clk``
+     -
+     - 370, 0
+   * - APB
+     - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata`` in, ``prdata``,
+       ``pready``, ``pslverr`` out
+     - ``apb_clk``
+     - 5000, 0
+     - 5000, 0
+   * - scan, chains 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - false path
+     - false path
+   * - scan, chain 8
+     - ``scan_in[8]``, ``scan_out[8]``
+     - ``apb_clk``
+     - false path
+     - false path
+   * - core reset
+     - ``rst_n``
+     - ``core_clk``
+     - 0, at most 740.7 ps to the synchronizer, no hold check
+     -
+   * - APB reset
+     - ``presetn``
+     - ``apb_clk``
+     - 0, at most 10,000 ps to the synchronizer, no hold check
+     -
+
+In mode shift every data, APB and scan port has a budget of 3000 ps in and
+out, minimum 0, against its own clock. The converter, pass-through and scan
+ports of chains 0 to 7 count from ``core_clk``, and the APB ports and chain 8
+from ``apb_clk``. The resets are constrained as in mode func. ``scan_en`` is
+held at 0 in mode func and at 1 in mode shift, so no path from it is timed and
+the tester must hold it steady around every active clock edge.
+
+The tile's budgets are the same in both modes, against ``core_clk`` at
+740.7 ps in mode func and 10 ns in mode shift. They are derived in the
+floorplan note, Hops and timing budget.
+
+.. list-table:: Tile, modes func and shift
+   :header-rows: 1
+
+   * - Ports
+     - Input delay max, min (ps)
+     - Output delay max, min (ps)
+   * - ``win_data``, ``coef_data``, ``coef_load``, ``coef_commit``, ``scan_in``
+     - 500, 30
+     -
+   * - ``out_data``, ``scan_out``
+     -
+     - 400, -10
+
+The block's constraints drive every input of the top, clocks included, with
+``BUFx2_ASAP7_75t_L`` and load every output with 3 fF. In the tile ``clk`` is
+driven by ``BUFx4_ASAP7_75t_L`` and the other inputs by ``BUFx2_ASAP7_75t_L``.
+The slew limit is 250 ps at the top and 160 ps in the tile. The timing views
+are written without the driving cells, so chip-level timing applies the
+chip's own drivers and loads to them.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and asynchronous at the pins, and each passes a two-flop
+synchronizer inside, so they may be driven from any clock or none. The clocks
+must run while a reset is asserted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clocks running
+   * - ``rst_n`` alone
+     - 64 ``clk`` cycles and 4 ``pclk`` periods
+     - ``clk`` and ``pclk``
+   * - ``presetn`` alone
+     - 4 ``pclk`` periods
+     - ``pclk`` (the core is not reset and runs on ``clk``)
+   * - both
+     - the longer of the two
+     - ``clk`` and ``pclk``
+
+At the nominal clocks the core reset lasts at least 47.4 ns. The core acts out
+of reset from the third rising ``clk`` edge after ``rst_n`` rises, or one edge
+later when the rise falls in the synchronizer's setup window, and the APB side
+likewise on ``pclk``. While the core is in reset ``ddc_valid`` is low and an
+APB access to a core register ends with ``pslverr = 1``. What each reset clears
+is given in the specification, Resets.
 
 Power
 =====
 
-The block is fed from VDD and VSS bumps on a 30 um square array, VSS offset by
-half a pitch and both arrays centred on the die, landing on the M9 straps. M8 and M9 carry power only; signals use
-M1 to M7. The static drop inside the block is held to 2.5% at the top and 0.5%
-in each tile.
+Bumps
+-----
+
+The block is fed at bumps that land on its M9 straps. M9 carries
+pairs of VSS and VDD straps of 2.0 um over the full height, each net at 8 um
+pitch, and M8 and M9 carry power only. Each supply has a 30 um square array of
+bumps, the VSS array offset by half a pitch in x and y, and the two arrays
+together are centred on the die. The bump list is written by the flow
+(``power_sources.toml`` in the top's reports) and used by the sign-off as feed
+points.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Bumps
+     - Array
+     - Centres x (um)
+     - Centres y (um)
+   * - VDD
+     - 98
+     - 14 x 7 at 30 um
+     - 9.93 to 399.93
+     - 12.465 to 192.465
+   * - VSS
+     - 78
+     - 13 x 6 at 30 um
+     - 24.93 to 384.93
+     - 27.465 to 177.465
+
+A bump is modelled as a 10 um square pad that feeds the M9 straps of its net
+beneath it. Neighbouring VDD and VSS bumps are 21.2 um apart.
+
+Static IR drop
+--------------
+
+The requirement allows 3% static drop per rail for the block. In a hierarchy
+the drops of the levels add, so the 3% is shared out as 0.5% in the tile and
+2.5% at the top, the tile's measured from its pins and the top's from the
+bumps (floorplan note, Power grid). The block's budgets therefore take the
+whole 3%, and none of it is left to the chip. The chip must deliver the nominal supply at the bumps, and the drop in
+the package and the chip's own network counts against the chip's supply budget.
+
+.. list-table:: Static drop at the workload, TT (sign-off, run 13)
+   :header-rows: 1
+
+   * - Rail
+     - Tile (budget 0.5%)
+     - Top (budget 2.5%)
+     - Sum
+   * - VDD
+     - 0.13% (0.92 mV)
+     - 1.31% (9.17 mV)
+     - 1.44%
+   * - VSS
+     - 0.13% (0.92 mV)
+     - 2.18% (15.2 mV)
+     - 2.31%
+
+The sum adds the worst points of the two levels and is an upper bound. It
+leaves 1.56% (VDD) and 0.69% (VSS) of the 3% unused. Both figures are
+estimates, because the SRAM power rests on the typical-only model and a fixed
+figure, so the chip should not count on that margin until the SRAMs are
+characterized. The top's worst VSS point is at the snapshot SRAMs on the east
+edge.
+
+Power at the workload
+---------------------
+
+The sign-off computes power at TT on the testbench's workload run (3,964 ns
+at 740.7 ps), with activity from a simulation without cell delays, so glitch
+power is left out.
+
+.. list-table:: Power at the workload, TT, mW (sign-off, run 13)
+   :header-rows: 1
+
+   * - Part
+     - Tile
+     - Top
+   * - clock tree
+     - 1.7
+     - 6.7
+   * - registers
+     - 5.9
+     - 12.6
+   * - combinational cells
+     - 5.4
+     - 23.3
+   * - 16 tiles at 13.0 mW
+     -
+     - 208.0
+   * - 11 SRAMs
+     -
+     - 63.0
+   * - total
+     - 13.0
+     - 313.6
+
+The SRAM figure is the sum of the power that the kit's typical model gives at
+the workload's activity (29.4 mW in the eight snapshot SRAMs and 0.6 mW in the
+three capture SRAMs) and the 3 mW per SRAM that the requirements set for the
+IR analysis (33.0 mW). The top's total is therefore an estimate and, since
+both parts count the SRAMs, likely a high one. It draws about 0.45 A from VDD
+at 0.7 V.
+
+Floorplan and routing
+=====================
+
+The top's abstract obstructs every layer from M1 to M9 over its whole outline,
+so the chip must not route over the block or place anything on it. The
+obstruction stands 0.023 um past the north and south edges. Inside, the top
+routes signals and clocks on M2 to M7 and keeps M8 and M9 for the supply mesh.
+The tile obstructs M1 to M5, and the top routes over the tiles on M6 and M7.
+
+The top's rows, rails and implant layers reach its outline, because its core
+is the whole die. We recommend that the chip keep the halo that the top keeps
+around its own macros, 1.08 um on the west and east sides and one row
+(0.27 um) on the north and south sides, so that no chip cell or rail abuts the
+block. The signal pins are reached from outside the outline on their own
+layer.
+
+Inside the block, every tile and SRAM has that halo, and the 1.728 um channels
+between tiles hold no cells. The layout fixes these, and the chip needs nothing
+for them.
+
+Scan
+====
+
+The block has full scan in mode shift, with ``scan_en = 1`` and both clocks at
+10 ns. Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``. No chain
+mixes clock domains or ends on a synchronizer's first stage. Top chain ``j``
+(0 to 7) runs from ``scan_in[j]`` through the four chains of tile ``2j``, then
+those of tile ``2j+1``, and then through a share of the top's own
+``core_clk`` flops to ``scan_out[j]``. Chain 8 holds the 98 APB-domain flops.
+When the chains were stitched, the top's ``core_clk`` flops were cut into eight
+strips of equal count from west to east, chain ``j`` taking strip ``j``. The
+table gives where they lie after placement. The tables are generated from the
+routed layouts (``make scan-table``) by following each scan input flop by
+flop.
+
+.. include:: scan_chains.rst
+
+The longest chain has 4,928 flops, so a full load takes 4,928 shift cycles,
+49.3 us at 10 ns. Each flop passes its ``QN`` output to the next flop's
+``SI``, so the shift data is inverted at every stage. A scan shift through
+every chain passes in simulation at both levels (run 13). Each of the tile's
+four chains runs up and back down one quarter of its width, with its ports on
+M3 on the south edge of that quarter.
+
+Limits
+======
 
 Use of the skew loop
-====================
+--------------------
 
 The loop estimates the skews from correlations of adjacent channels over
 banks of 4080 samples. It needs an input whose statistics are the same for
-every channel over a bank: wideband signals, or tones whose number of cycles
-per 4080 samples is prime to 255. On a tone close to a frequency that divides
-the bank evenly it settles on false skews (see the specification, Limits of the
-estimate). Software should enable ``CTRL.LOOP_EN`` only with such inputs, or
-hold the skews by override.
+every channel over a bank, such as a wideband signal or a tone whose number of
+cycles per 4080 samples is prime to 255. On a tone that shares a factor with
+255, or lies close to such a frequency, it settles on false skews (see the
+specification, Limits of the estimate). Software should enable
+``CTRL.LOOP_EN`` only with such inputs, or hold the skews by override.
+
+SRAM model
+----------
+
+The SRAMs are the kit's ``fakeram_256x64``, which has an abstract and a
+typical-only timing model and no layout. Their arcs take twice the block's
+derate (10%) at every corner, and timing through them in the SS and FF views
+is an estimate. Their power is an estimate as given above. Their contents are
+undefined at power-up, so a read of ``CAP_DATA`` before the first capture
+returns whatever the SRAMs hold.
+
+Other limits
+------------
+
+- The sign-off's design rule deck ran on the windows that the sign-off command
+  drew (173 of 861 at the top, 36 of 50 in the tile), not on the whole die.
+  The chip's own check covers the rest.
+- In mode func the unread ``paddr[1:0]`` and the first stage of each scan
+  chain are unconstrained endpoints, because the scan inputs are false paths
+  there. Mode shift times the chains.
