@@ -1,16 +1,24 @@
 # CONTINUOUS INTEGRATION
-# make ci runs the steps in order, the quick ones first, and stops at the first that fails unless
+# make ci runs the steps side by side, as far as each step's inputs allow, and fails when a step fails unless
 # signoff/pending has a row ci:STEP for it. A listed step that fails is shown as open and counted with the
-# passes. Each step's output goes to build/ci/logs/STEP.log.
+# passes. A step whose input step failed is not run. Each step's output goes to build/ci/logs/STEP.log, and
+# build/ci/status/STEP holds its result and seconds.
 CI_DIR = $(BUILD)/ci
+CI_STATUS = $(CI_DIR)/status
 CI_LEVELS = tsc_tile tsc_top
 CI_THREADS = 4
+CI_ROUTE_THREADS = 8
 SIGNOFF ?= signoff
 SIGNOFF_JOBS = 4
 PENDING = signoff/pending
 # The tile is tested where it stands in the top's testbench, so its mutants are drawn in the top's run.
 tsc_tile_CI_BENCH_CHECKS = lock,design,bench
 tsc_top_CI_BENCH_CHECKS = lock,design,bench,mutants
+tsc_tile_CI_BENCH_JOBS = 2
+tsc_top_CI_BENCH_JOBS = 5
+
+CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-fanout-,$(CI_LEVELS)) \
+  $(addprefix check-final-,$(CI_LEVELS))
 
 # The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
 CI_STEPS = model filters fault-tests formal unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
@@ -18,35 +26,64 @@ CI_STEPS = model filters fault-tests formal unit-tile flow $(addprefix equiv-,$(
   $(addprefix results-,$(CI_LEVELS)) $(addprefix gates-scan-,$(CI_LEVELS)) $(addprefix gates-reset-,$(CI_LEVELS)) \
   gates-faults $(CI_LAYOUT_CHECKS) bench check-latency
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+# ORDER
+# The testbench needs only the RTL and the top's bump list, which the tile's layout and the top's grid give, so
+# it runs beside the rest of the flow. Five steps at a time keep the cores busy: the router takes eight, the
+# testbench seven.
+CI_JOBS = 5
+CI_FIRST = supplies
+CI_AFTER_FLOW = $(filter-out model filters fault-tests formal unit-tile flow bench check-latency,$(CI_STEPS))
+$(CI_STATUS)/flow $(CI_STATUS)/bench: $(CI_STATUS)/supplies
+$(addprefix $(CI_STATUS)/,$(CI_AFTER_FLOW)): $(CI_STATUS)/flow
+$(CI_STATUS)/check-latency: $(CI_STATUS)/bench
+
+.PHONY: ci ci-steps $(addprefix ci-,$(CI_FIRST) $(CI_STEPS))
 ci:
-	@mkdir -p $(CI_DIR)/logs
-	@pending() { \
-	  [ -f $(PENDING) ] || return 1; \
-	  while read -r key reason; do \
-	    case "$$key" in ''|'#'*) continue ;; esac; \
-	    if [[ $$1 == $$key ]]; then echo "$$reason"; return 0; fi; \
-	  done < $(PENDING); \
-	  return 1; \
-	}; \
-	passed=0; failed=0; skipped=""; begin=$$(date +%s); \
-	for step in $(CI_STEPS); do \
-	  if [ $$failed -gt 0 ]; then skipped="$$skipped $$step"; continue; fi; \
-	  log=$(CI_DIR)/logs/$$step.log; start=$$(date +%s); \
-	  $(MAKE) --no-print-directory ci-$$step > $$log 2>&1; status=$$?; \
-	  seconds=$$(( $$(date +%s) - start )); \
-	  if [ $$status -eq 0 ]; then \
-	    passed=$$((passed + 1)); printf '%-22s pass  %5d s\n' $$step $$seconds; \
-	  elif reason=$$(pending ci:$$step); then \
-	    passed=$$((passed + 1)); printf '%-22s open  %5d s  %s\n' $$step $$seconds "$$reason"; \
-	  else \
-	    failed=$$((failed + 1)); printf '%-22s FAIL  %5d s  %s\n' $$step $$seconds $$log; tail -n 25 $$log; \
-	  fi; \
+	@rm -rf $(CI_STATUS)
+	@mkdir -p $(CI_DIR)/logs $(CI_STATUS)
+	@begin=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -k ci-steps; \
+	passed=0; failed=0; skipped=""; \
+	echo "== summary"; \
+	for step in $(CI_FIRST) $(CI_STEPS); do \
+	  if [ ! -f $(CI_STATUS)/$$step ]; then skipped="$$skipped $$step"; failed=$$((failed + 1)); continue; fi; \
+	  read -r result seconds reason < $(CI_STATUS)/$$step; \
+	  case $$result in \
+	    pass|open) passed=$$((passed + 1)) ;; \
+	    skipped) skipped="$$skipped $$step" ;; \
+	    *) failed=$$((failed + 1)) ;; \
+	  esac; \
+	  [ $$result = skipped ] || printf '%-22s %-5s %5d s  %s\n' $$step $$result $$seconds "$$reason"; \
 	done; \
 	[ -z "$$skipped" ] || echo "not run:$$skipped"; \
 	echo "total $$(( $$(date +%s) - begin )) s"; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
+
+ci-steps: $(addprefix $(CI_STATUS)/,$(CI_FIRST) $(CI_STEPS))
+
+# A step runs in a make of its own with one job, so that the steps' tools keep their thread counts.
+$(addprefix $(CI_STATUS)/,$(CI_FIRST) $(CI_STEPS)):
+	@step=$(@F); log=$(CI_DIR)/logs/$$step.log; \
+	for need in $^; do \
+	  read -r result rest < $$need; \
+	  case $$result in pass|open) ;; *) echo "skipped 0 $$(basename $$need) did not pass" > $@; exit 0 ;; esac; \
+	done; \
+	start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j1 -S ci-$$step > $$log 2>&1; status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	reason=""; \
+	if [ $$status -eq 0 ]; then result=pass; \
+	else \
+	  result=FAIL; reason=$$log; \
+	  while read -r key text; do \
+	    case "$$key" in ''|'#'*) continue ;; esac; \
+	    if [[ ci:$$step == $$key ]]; then result=open; reason=$$text; break; fi; \
+	  done < <(cat $(PENDING) 2> /dev/null); \
+	fi; \
+	echo "$$result $$seconds $$reason" > $@; \
+	printf '%-22s %-5s %5d s  %s\n' $$step $$result $$seconds "$$reason"; \
+	[ $$result != FAIL ] || tail -n 25 $$log
 
 # MODEL
 ci-model:
@@ -74,8 +111,6 @@ ci-formal:
 $(addprefix ci-,$(GATES_TARGETS)): ci-%: %
 
 # LAYOUT CHECKS
-CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-fanout-,$(CI_LEVELS)) \
-  $(addprefix check-final-,$(CI_LEVELS))
 $(addprefix ci-,$(CI_LAYOUT_CHECKS)): ci-%: %
 
 # The latency comes from the testbench run of the step before.
@@ -115,13 +150,17 @@ ci-bench:
 	exit $$status
 
 # FLOW
+ci-supplies:
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+	  $(BUILD)/tsc_top/reports/power_sources.toml
+
 ci-flow:
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_THREADS) $(CI_LEVELS)
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) $(CI_LEVELS)
 
 # LEVELS
 define ci_level_rules
 ci-bench-$(1):
-	$(SIGNOFF) run signoff/$(1).toml --only $($(1)_CI_BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_$(1)_bench
+	$(SIGNOFF) run signoff/$(1).toml --only $($(1)_CI_BENCH_CHECKS) -j $($(1)_CI_BENCH_JOBS) --out $(BUILD)/signoff/ci_$(1)_bench
 
 ci-equiv-$(1): $(1)-equiv
 
@@ -159,6 +198,7 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(cal
 # figures recorded in runs/signoff.csv, and the latency check on the top's testbench log. It runs outside CI,
 # and every step runs even when one before fails. Run 10 took the tile at four jobs and the top at six.
 SIGNOFF_FULL_JOBS = 4
+SIGNOFF_RUN_FLAGS = --record
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)
@@ -168,9 +208,25 @@ signoff:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) --record --out $(BUILD)/signoff/$$level \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_FULL_JOBS) $(SIGNOFF_RUN_FLAGS) --out $(BUILD)/signoff/$$level \
 	    > $(BUILD)/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
+	exit $$status
+
+# RELEASE
+# make release empties the build folder, rebuilds every level and runs the steps of make signoff under the
+# sign-off command's release bars, where nothing may be open. It records nothing, so its figures are held to
+# runs/signoff.csv. The hand-off is then collected and timed on its own. Every step runs even when one
+# before fails.
+.PHONY: release
+release:
+	@test -n '$(strip $(BUILD))' && test '$(abspath $(BUILD))' != / || { echo "release: BUILD must name a folder"; exit 1; }
+	mkdir -p '$(BUILD)'
+	find '$(BUILD)/' -mindepth 1 -delete
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory handoff-timing || status=1; \
 	exit $$status
