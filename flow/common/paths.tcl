@@ -124,6 +124,19 @@ foreach end $worst {
     [expr {$cell + $wire}] $cell $wire $stages $margin $uncertainty $crpr [path_class $start $finish]]
 }
 
+# WORST OF EACH CLASS
+# One path per endpoint over the whole level, so that the classes beyond the five worst show too.
+set by_class {}
+foreach end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+  set start [get_property $end startpoint]
+  set finish [get_property $end endpoint]
+  set class [path_class $start $finish]
+  set slack [ps [$end slack]]
+  if {![dict exists $by_class $class] || $slack < [lindex [dict get $by_class $class] 0]} {
+    dict set by_class $class [list $slack [get_full_name $start] [get_full_name $finish]]
+  }
+}
+
 # HOLD BUFFERS
 set buffers 0
 set buffer_area 0.0
@@ -141,7 +154,7 @@ foreach row $rows {
 }
 set mode [string map [list $::env(DESIGN)_ {}] [file rootname [file tail $::env(SDC)]]]
 set text "$::env(DESIGN), $mode mode, five worst $check paths at $::env(CORNER)\n"
-append text "database $input, extracted parasitics, propagated clocks\n"
+append text "database $input, parasitics [file tail $::env(SPEF)], propagated clocks\n"
 append text "Times are in ps. Launch and capture are the clock arrivals at the register clock pins. A port start\n"
 append text "launches at its own arrival, and a path under set_max_delay -ignore_clock_latency at zero.\n"
 if {$check eq "hold"} {
@@ -157,6 +170,12 @@ foreach row $rows {
     $slack $launch $capture $data $cell $wire $stages $margin $uncertainty $crpr]
   if {$check eq "hold"} { append line "  $class" }
   append text "$line\n"
+}
+
+append text "\nWorst $check path of each class\n"
+foreach class [lsort [dict keys $by_class]] {
+  lassign [dict get $by_class $class] slack start finish
+  append text [format "  %-16s %8.2f  %s -> %s\n" $class $slack $start $finish]
 }
 
 set out [open $::env(OUTPUT) w]
