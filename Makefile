@@ -173,10 +173,10 @@ $(1)-views: $(if $($(1)_VIEWS),$(BUILD)/$(1)/views/$(1).lef $(foreach corner,$($
   $(BUILD)/$(1)/views/$(1)_shift_$(corner).lib) \
   $(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).spef)
 $(1)-gds: $(BUILD)/$(1)/$(1).gds
-$(1)-handoff-sdc: $(foreach mode,func shift,$(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc))
+$(1)-handoff-sdc: $(foreach mode,func shift,$(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/handoff_sdc/$(1)_$(mode)_$(corner).sdc))
 
 clean-$(1):
-	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def *.gds synth.* logs reports views)
+	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def *.gds synth.* logs reports views handoff_sdc)
 endef
 
 define stage_rules
@@ -223,12 +223,12 @@ endef
 # Hand-off constraints, one file a mode and corner. The port budgets name the register that the sign-off's
 # helper finds nearest the mean clock arrival in a session of that corner, so the file stands alone.
 define handoff_sdc_rules
-$(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc.sig: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/views/$(1).spef \
+$(BUILD)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc.sig: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/views/$(1).spef \
   flow/common/handoff_sdc.tcl flow/common/kit.tcl $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC)) \
   $(call $(1)_$(if $(filter shift,$(2)),SHIFT_)MACRO_LIBS,$(3)) FORCE
 	$$(call sign,$(PNR_VERSION))
 
-$(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/views/$(1)_$(2)_$(3).sdc.sig
+$(BUILD)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc.sig
 	$$(call run,$(BUILD)/$(1)/logs/handoff-sdc-$(2)-$(3).log,DESIGN=$(1) INPUT=$(BUILD)/$(1)/$($(1)_LAST).odb \
 	  SPEF=$(BUILD)/$(1)/views/$(1).spef CORNER=$(call upper,$(3)) \
 	  SDC=$(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC)) \
@@ -300,7 +300,7 @@ handoff: $(LEVELS) $(addsuffix -handoff-sdc,$(LEVELS))
 	for level in $(LEVELS); do \
 	  mkdir -p $(HANDOFF_DIR)/$$level; \
 	  cp $(BUILD)/$$level/$$level.gds $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$$level.v \
-	    $(BUILD)/$$level/views/$$level.spef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/views/$${level}_*.sdc \
+	    $(BUILD)/$$level/views/$$level.spef $(BUILD)/$$level/views/$${level}_*.lib $(BUILD)/$$level/handoff_sdc/$${level}_*.sdc \
 	    $(HANDOFF_DIR)/$$level/; \
 	done; \
 	for entry in $(HANDOFF_REPORTS); do \
