@@ -21,49 +21,137 @@ Hand-off views
 
 ``make handoff`` builds both levels from the repository where needed and
 collects the hand-off under ``build/handoff/LEVEL/``, with a ``SHA256SUMS``
-list of every file.
+list of every file. ``make handoff-timing`` then times the hand-off alone and
+compares it with the sign-off. ``make release`` runs both after the sign-off
+from an empty build folder.
+
+Manifest
+--------
+
+Every view below is built by ``make release`` at the release 1.0 commit (run
+15, see the release notes and the run records), and ``SHA256SUMS`` in the
+hand-off folder holds their checksums. A copy of that file from run 15 is
+kept with its run record. Views marked as estimates time paths through the
+SRAMs, whose kit model is typical only.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Tile (``tsc_tile``)
-     - Top (``tsc_top``)
-   * - layout
-     - ``tsc_tile.gds``
-     - ``tsc_top.gds`` (tiles merged in, SRAMs as outline cells)
-   * - abstract
-     - ``tsc_tile.lef``
-     - ``tsc_top.lef``
-   * - timing, functional mode, one file per corner
-     - ``tsc_tile_{ss,tt,ff}.lib``
-     - ``tsc_top_{ss,tt,ff}.lib``
-   * - timing, shift mode, one file per corner
-     - ``tsc_tile_shift_{ss,tt,ff}.lib``
-     - ``tsc_top_shift_{ss,tt,ff}.lib``
-   * - netlist
-     - ``tsc_tile.v``
-     - ``tsc_top.v`` (tiles and SRAMs as instances)
-   * - parasitics
-     - ``tsc_tile.spef``
-     - ``tsc_top.spef`` (top level only, tiles as instances)
-   * - constraints
-     - ``tsc_tile_func.sdc``, ``tsc_tile_shift.sdc``
-     - ``tsc_top_func.sdc``, ``tsc_top_shift.sdc``
-   * - reports
-     - ``stage_slack.rpt``, ``fanout.rpt``
-     - ``fanout.rpt``
+   * - File
+     - Level
+     - Corner
+     - Mode
+     - View
+   * - ``tsc_tile.gds``, ``tsc_top.gds``
+     - tile, top
+     - all
+     - all
+     - layout (the top's holds the tiles, and its SRAMs as outline cells)
+   * - ``tsc_tile.lef``, ``tsc_top.lef``
+     - tile, top
+     - all
+     - all
+     - abstract
+   * - ``tsc_tile.v``, ``tsc_top.v``
+     - tile, top
+     - all
+     - all
+     - routed netlist without fill and taps (the top's with tiles and SRAMs as
+       instances)
+   * - ``tsc_tile.spef``, ``tsc_top.spef``
+     - tile, top
+     - all (one set of extraction rules)
+     - all
+     - parasitics of the routed level (the top's of its own nets)
+   * - ``tsc_tile_{ss,tt,ff}.lib``
+     - tile
+     - SS, TT, FF
+     - func
+     - timing
+   * - ``tsc_tile_shift_{ss,tt,ff}.lib``
+     - tile
+     - SS, TT, FF
+     - shift
+     - timing
+   * - ``tsc_top_{ss,tt,ff}.lib``
+     - top
+     - SS, TT, FF
+     - func
+     - timing (estimate)
+   * - ``tsc_top_shift_{ss,tt,ff}.lib``
+     - top
+     - SS, TT, FF
+     - shift
+     - timing (estimate)
+   * - ``tsc_tile_{func,shift}_{ss,tt,ff}.sdc``
+     - tile
+     - SS, TT, FF
+     - func, shift
+     - constraints
+   * - ``tsc_top_{func,shift}_{ss,tt,ff}.sdc``
+     - top
+     - SS, TT, FF
+     - func, shift
+     - constraints
+   * - ``tsc_tile/stage_slack.rpt``
+     - tile
+     - SS
+     - func
+     - worst setup slack of each pipeline stage
+   * - ``tsc_tile/fanout.rpt``, ``tsc_top/fanout.rpt``
+     - tile, top
+     - none
+     - none
+     - loads of the coefficient and sample-distribution registers
+   * - ``timing.rpt``
+     - tile, top
+     - SS, FF
+     - func, shift
+     - hand-off timing against the sign-off
 
-The kit has one set of extraction rules, so one SPEF serves both corners.
-The top's functional views have no arcs on ``scan_in``, because its
-functional constraints set paths from the scan inputs false. The shift views,
-written from the shift constraints, have them. The
-reports come from the routed databases: the worst setup slack of each tile
-pipeline stage at SS, and the loads of every sample-distribution and
-coefficient register. The SRAMs keep the kit's own abstract, typical-only
-timing model and no layout, so the integrator adds them from the kit. Timing
-through the SRAMs in the top's SS and FF views rests on that typical model
-and is an estimate.
+Constraints
+-----------
+
+The block's own constraints take the port budgets from the sign-off's helper
+for the mean clock arrival, which an integrator does not have. The hand-off
+constraints stand alone. For each level, mode and corner, a session on the
+routed database with the hand-off SPEF reads the block's constraints, and
+each budget is written out as a plain ``set_input_delay`` or
+``set_output_delay`` against the register that lies nearest the mean clock
+arrival at that corner (``-reference_pin``). That register differs between
+corners, so each corner has its own file. The files also propagate the
+clocks, because the netlist holds the built trees. Each names only pins and
+ports of its own level.
+
+In a session that reads only the hand-off files and the kit's Liberty (the
+netlist, its SPEF, the hand-off constraints, and at the top the tile's
+functional views and the SRAM's model, as in the top's sign-off), setup at SS
+and hold at FF equal the sign-off's figures within 0.26 ps:
+
+.. code-block:: text
+
+    level    mode   corner check    hand-off   sign-off    diff
+    tsc_tile func   FF     hold        6.404      6.406  -0.002
+    tsc_tile func   SS     setup      56.294     56.370  -0.076
+    tsc_top  func   FF     hold        6.849      6.770  +0.079
+    tsc_top  func   SS     setup      42.981     43.238  -0.257
+    CHECK handoff_timing PASS 0.257 ps at most between the hand-off and the sign-off over 8 sessions, within 1.0 ps
+
+These lines come from the layouts of runs 12 to 14 against run 13's sign-off,
+and run 15 repeats the check at the release. The shift mode gives the same
+differences.
+
+Timing views
+------------
+
+The kit has one set of extraction rules, so one SPEF serves every corner. The
+hand-off SPEF comes from the same extraction as the sign-off's, with the
+kit's via resistances. The top's functional views have no arcs on ``scan_in``,
+because its functional constraints set paths from the scan inputs false. The
+shift views, written from the shift constraints, have them. The SRAMs keep the
+kit's own abstract, typical-only timing model and no layout, so the integrator
+adds them from the kit. Timing through the SRAMs in the top's SS and FF views
+rests on that typical model and is an estimate.
 
 The views are written with the block's constraints, OCV derates included. In
 a tile view written with and without the derates, the input setup and hold
@@ -74,6 +162,37 @@ on the input arcs.
 Each timing view is written in a session with only its own corner loaded and
 from constraints without a driving cell on the clock port, so that the fast
 view carries the fast clock-to-output and no driver delay is counted twice.
+
+Reports
+-------
+
+The stage slack report gives the worst setup slack of each tile pipeline
+stage at SS on the routed tile:
+
+.. code-block:: text
+
+    stage  endpoints  slack ps  worst endpoint
+    win          132     121.3  win_samples[67]$_DFF_P_
+    hb           348      56.4  u_halfband.g_midpoint[0].hb1_inner[22]$_DFF_P_
+    sub          251      58.0  u_subfilter.sub2_d2[38]$_DFF_P_
+    mul         1205      61.6  u_coef.coef_shadow_c3[22]$_DFFE_PP_
+    sum          215      69.4  u_output.sum4_quotient[19]$_DFF_P_
+    out           16     115.1  u_output.out_sample[4]$_DFF_P_
+
+The fanout reports give the loads of the tile's coefficient registers and of
+the top's sample-distribution and coefficient bus registers, against a limit
+of 24:
+
+.. code-block:: text
+
+    group         registers  loads  worst register
+    coef_shadow*         83      5  u_coef.coef_shadow_c1[10]$_DFFE_PP_
+    coef_active*         83      8  u_coef.coef_active_c2[15]$_DFFE_PP_
+    in_reg*             193      2  in_reg_data[0]$_SDFF_PP0_
+    dist_a*             192      3  dist_a[10]$_DFF_P_
+    dist_b*             192      5  dist_b[24]$_DFF_P_
+    dist_c*              60      4  dist_c[25]$_DFF_P_
+    coef_bus*           100      5  coef_bus_data[29]$_SDFF_PP0_
 
 Pins
 ====
