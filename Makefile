@@ -80,11 +80,13 @@ clean: $(addprefix clean-,$(LEVELS))
 # HELPERS
 # A stage runs again when the content of an input changes, not its date. Its signature STAGE.sig, the sha256
 # of its inputs and settings, is rewritten only when it differs, and the stage depends on the signature alone.
-# $(call sign,EXTRA): hash the prerequisites' content and EXTRA into the target.
+# $(call sign,EXTRA): hash the prerequisites' content and EXTRA into the target. Two makes may sign one stage
+# at once (CI runs steps side by side), so each writes a file of its own and renames it into place.
 define sign
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^) /dev/null; echo '$(strip $(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@new=$@.new.$$$$; \
+	{ sha256sum $(filter-out FORCE,$^) /dev/null; echo '$(strip $(1))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; fi
 endef
 
 # $(call run,LOG,COMMAND): run a tool with its output in LOG, and show the tail if it fails. The top's stages
@@ -176,7 +178,7 @@ $(1)-gds: $(BUILD)/$(1)/$(1).gds
 $(1)-handoff-sdc: $(foreach mode,func shift,$(foreach corner,$($(1)_VIEWS),$(BUILD)/$(1)/handoff_sdc/$(1)_$(mode)_$(corner).sdc))
 
 clean-$(1):
-	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.odb *.def *.gds synth.* logs reports views handoff_sdc)
+	rm -rf $(addprefix $(BUILD)/$(1)/,*.sig *.new *.new.* *.odb *.def *.gds synth.* logs reports views handoff_sdc)
 endef
 
 define stage_rules
