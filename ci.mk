@@ -217,17 +217,16 @@ signoff:
 
 # RELEASE
 # make release empties the build folder, rebuilds every level and runs the steps of make signoff under the
-# sign-off command's release bars, where nothing may be open. It records nothing unless RELEASE_FLAGS adds
-# --record, so its figures are held to runs/signoff.csv. The hand-off is then collected and timed on its
-# own. Every step runs even when one before fails.
-RELEASE_FLAGS = --release
+# sign-off command's release bars, where nothing may be open. The command holds a release's figures to
+# runs/signoff.csv and refuses to record them, so a new figure is recorded by make signoff first. The
+# hand-off is then collected and timed on its own. Every step runs even when one before fails.
 .PHONY: release
 release:
 	@test -n '$(strip $(BUILD))' && test '$(abspath $(BUILD))' != / || { echo "release: BUILD must name a folder"; exit 1; }
 	mkdir -p '$(BUILD)'
 	find '$(BUILD)/' -mindepth 1 -delete
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS="$(RELEASE_FLAGS)" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_RUN_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory handoff-timing || status=1; \
 	exit $$status
