@@ -20,6 +20,7 @@ tsc_top,bench_vectors_per_cycle,1
 tsc_top,cell_area_um2,4362.54
 tsc_top,core_area_um2,83992.6
 tsc_top,die_area_um2,83992.6
+tsc_top,die_aspect,2
 tsc_top,excepted_endpoints,1406
 tsc_top,exceptions,18
 tsc_top,hold_slack_ns,0.00677
