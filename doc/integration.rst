@@ -12,9 +12,10 @@ connects the signal pins at its edges.
 
 The ports and registers are specified in the interface specification, and the
 floorplan, grid and budgets are derived in the floorplan note (Floorplan,
-clocking and budgets). Sign-off figures below are those of run 13. Figures
-from our own reports were taken from the layouts of run 13, which are byte
-for byte those of run 12.
+clocking and budgets). Sign-off figures below are those of run 13, which run
+14 repeats under the release bars with the same layouts. Figures from our own
+reports were taken from those layouts, which are byte for byte the same in
+runs 12 to 14.
 
 Hand-off views
 ==============

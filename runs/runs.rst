@@ -5,7 +5,8 @@ Runs
 One row for each run that decided something. Slacks are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and 22 ps setup uncertainty, in ps; placement
 figures use placement parasitics with ideal clocks. Area is standard-cell area
-(um2). Records of the runs are beside this file.
+(um2). Records of the runs are beside this file, with the worst paths of the final layouts
+(``paths.rst``) and the status that the README gave before release 1.0 (``history.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -150,3 +151,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 9
      - ``13-signoff-after-checks.rst``
+   * - 14
+     - both
+     - gds, views and hand-off, ``make release`` from a fresh clone at commit ``c62317a``, sign-off under the release bars on its build (top recorded first); routed DEFs equal to run 13's
+     - tile +56.4, top +43.2 (sign-off); flat check SS +40.3
+     - 0
+     - tile +6.4, top +6.8 (sign-off, FF); flat check FF +6.3
+     - 0
+     - 0
+     - as run 9
+     - ``14-release-bars.rst``
