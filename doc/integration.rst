@@ -138,9 +138,8 @@ and hold at FF equal the sign-off's figures within 0.26 ps:
     tsc_top  func   SS     setup      42.981     43.238  -0.257
     CHECK handoff_timing PASS 0.257 ps at most between the hand-off and the sign-off over 8 sessions, within 1.0 ps
 
-These lines come from the layouts of runs 12 to 14 against run 13's sign-off,
-and run 15 repeats the check at the release. The shift mode gives the same
-differences.
+Run 15 gave these lines at the release, against its own sign-off, and the
+shift mode gives the same differences.
 
 Timing views
 ------------

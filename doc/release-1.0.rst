@@ -27,13 +27,11 @@ Contents
 Figures
 =======
 
-The figures come from run 14, which rebuilt both levels with ``make release``
-from a fresh clone at commit ``c62317a``. On that build the tile ended SIGNOFF
-PASS under the sign-off command's release bars, and the top's figures were
-recorded in a sign-off run of their own. The layouts are those of runs 12 and
-13 byte for byte, on which the top passed every release check. Run 15 repeats
-``make release`` at the release commit and is recorded with the other runs.
-Figures that rest on the SRAMs' typical-only model are estimates.
+The figures come from run 15, ``make release`` from a fresh clone at the
+release commit ``603e3c9``, which ended SIGNOFF PASS at both levels under the
+sign-off command's release bars, with every own check and the hand-off timing
+check passing. Its layouts are those of runs 12 to 14 byte for byte. Figures
+that rest on the SRAMs' typical-only model are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -58,7 +56,7 @@ Figures that rest on the SRAMs' typical-only model are estimates.
      - 83,993 um2 (409.86 x 204.93 um)
    * - cells placed
      - 14,204
-     - 29,744 (tiles as macros)
+     - 29,863 (tiles as macros)
    * - power at the workload, TT
      - 13.0 mW
      - 313.6 mW (estimate)

@@ -161,3 +161,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 9
      - ``14-release-bars.rst``
+   * - 15
+     - both
+     - release 1.0: ``make release`` from a fresh clone at commit ``603e3c9``, SIGNOFF PASS at both levels under the release bars, hand-off timed within 0.26 ps; routed DEFs equal to run 13's
+     - tile +56.4, top +43.2 (sign-off); flat check SS +40.3
+     - 0
+     - tile +6.4, top +6.8 (sign-off, FF); flat check FF +6.3
+     - 0
+     - 0
+     - as run 9
+     - ``15-release-1.0.rst``

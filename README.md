@@ -11,27 +11,26 @@ level (`tsc_top`, 409.86 x 204.93 um) with eleven 256x64 SRAMs.
 
 ![Routed top level: tiles, SRAMs and the top's cells by unit](doc/tsc_top.png)
 
-The picture (`make picture`) is drawn from the routed top of runs 12 to 14
+The picture (`make picture`) is drawn from the routed top of runs 12 to 15
 (one layout): the 16
 tiles, the capture SRAMs (CAP) on the west edge, the snapshot SRAMs (SNAP) on
 the east edge, and the top's cells in the spine and bands coloured by unit.
 
 ## Status
 
-**Release 1.0.** The release notes in `doc/` give its contents, figures and
-open items. Both levels meet the sign-off command's release bars on the
-layouts of runs 13 and 14: the tile ends SIGNOFF PASS under
-`signoff run --release` (run 14, at commit `c62317a`), and the top passes
-every release check on the same layout, with its new figure `die_aspect`
-recorded in run 14. `make release` from a fresh clone at the release commit
-repeats both levels under the release bars (run 15, recorded in `runs/`).
-Nothing is listed in `signoff/pending`.
+**Release 1.0 is commit `603e3c9`, signed off at both levels under the
+release bars.** One `make release` from a fresh clone at that commit rebuilt
+both levels from an empty build folder and ended SIGNOFF PASS for the tile
+and for the top with `signoff run --release`, with every own check, the latency
+check and the hand-off timing check passing (run 15, 4,107 s). The release
+notes in `doc/` give its contents, figures and open items. Nothing is listed
+in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from run 14 at commit `c62317a` (the tile's release run and the
-top's recorded run), whose routed layouts are those of runs 12 and 13 byte for
-byte. Figures that rest on the SRAMs' typical-only model are estimates.
+Figures come from run 15 (`make release` at `603e3c9`), whose routed layouts
+are those of runs 12 to 14 byte for byte. Figures that rest on the SRAMs'
+typical-only model are estimates.
 
 | Target | Required | Tile | Top |
 |---|---|---|---|
@@ -48,7 +47,7 @@ byte. Figures that rest on the SRAMs' typical-only model are estimates.
 | Router and deck violations | 0 | 0 | 0 |
 | Testbench coverage | 90% lines and branches | 100% / 100% | 99.06% / 98.70% |
 | Mutants caught | 85% all, 70% control | 30 of 30, 18 of 18 | 29 of 30, 19 of 20 |
-| Cells (planned about 18,000 and 27,000) | at most 36,000 / 54,000 synthesized | 12,641 synthesized, 14,204 placed | 16,704 synthesized, 29,744 placed |
+| Cells (planned about 18,000 and 27,000) | at most 36,000 / 54,000 synthesized | 12,641 synthesized, 14,204 placed | 16,704 synthesized, 29,863 placed (tiles as macros) |
 
 Flat figures come from the project's own check across the hierarchy. The
 worst paths of both levels and what limits their margins are in the run
@@ -60,9 +59,10 @@ Closed:
 - Specification, interface, design review, floorplan note, integration notes
   and release notes (`doc/`), the bit-exact model (`model/`) and the RTL,
   frozen at commit `685cb22`.
-- Both levels routed, streamed and signed off, the tile under the release bars
-  (run 14), with the scan shift, four-state reset, flat timing, stage slack,
-  fanout, floorplan, SLVT and latency checks passing.
+- Both levels routed, streamed and signed off under the release bars (run 15),
+  with the scan shift, four-state reset, flat timing, stage slack, fanout,
+  floorplan, pass-through and latency checks passing, and the SLVT share
+  checked in CI.
 - Hand-off (`make handoff`): GDS, LEF, netlist, SPEF, Liberty for SS, TT and FF
   and standalone constraints for both modes at both levels. Timed alone, it
   gives the sign-off's slacks within 0.26 ps (`make handoff-timing`).
