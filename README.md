@@ -67,7 +67,8 @@ Closed:
   and standalone constraints for both modes at both levels. Timed alone, it
   gives the sign-off's slacks within 0.26 ps (`make handoff-timing`).
 - `make ci` passes in a fresh clone with an empty home folder, its steps side
-  by side: 31 steps in 1,293 s at commit `31be84a`.
+  by side: 31 steps in 1,212 s at commit `5a087a2` (and 1,293 s at
+  `31be84a`, beside run 14).
 
 Open:
 - The sign-off command counts two top mutants as survivors (the correlator's
