@@ -193,6 +193,12 @@ Register map
      - core
      - 0
      - 15:0 ``UPDATES``: count of applied updates, wraps; 16 ``LAST_OK``: the last bank judged was usable
+   * - 0x01C
+     - ``OUT_CLIP``
+     - RW1C
+     - core
+     - 0
+     - ``LANES-1:0`` ``CLIP[K]``: output sample ``K`` reached full scale (at least +32752 or at most -32752) with ``ddc_valid = 1`` since the bit was last cleared; write 1 to clear. From release 1.1
    * - 0x020
      - ``CAP_CTRL``
      - RW
@@ -263,6 +269,10 @@ Outcomes where requests meet
    * - ``STEP`` written between a bank and its update
      - the value after edge ``E0 + 256(p+2) + 12`` is used for the update at
        ``E0 + 256(p+2) + 32``
+   * - ``OUT_CLIP`` write of 1 to bit ``K`` at the edge where a hit sets bit ``K``
+     - the set wins and bit ``K`` stays 1; the other bits written as 1 clear
+   * - ``OUT_CLIP`` read at the edge where a hit sets a bit
+     - returns the value before the set; the next read sees the bit
    * - core-domain access during core reset
      - ``pslverr = 1``, ``prdata = 0``, no effect
    * - core reset during a core-domain access

@@ -312,6 +312,40 @@ coefficients are being cleared, so ``ddc_data`` after edges ``R0`` to
 ``ddc_data`` is zero, and after that it is a defined function of the inputs in
 every cycle.
 
+Output full-scale flags
+-----------------------
+
+From release 1.1 the block flags every output lane that reaches the
+converter's full scale, so that software sees clipped input and gain errors
+ahead of the downconverter. Output sample ``K`` is ``ddc_data[16K+15:16K]``.
+It is at full scale when it is at least +32752 or at most -32752. The threshold
+is 16 x 2047, the output of a full-scale input code at zero skew, and it is
+symmetric, so a positive full-scale input, a negative full-scale input (-2048
+gives -32768) and both saturated codes count.
+
+Each lane has a full-scale comparator with a hit register above its tile
+column, and a sticky flag in ``OUT_CLIP`` beside the core registers. Let output
+sample ``K`` be at full scale with ``ddc_valid = 1`` in the cycle after edge
+``t``. Then the lane's hit register is set at edge ``t + 1`` and sets bit ``K``
+of ``OUT_CLIP`` at edge ``t + 2``. A sample with ``ddc_valid = 0`` sets nothing.
+
+Software reads ``OUT_CLIP`` and writes 1 to a bit to clear it. The core
+performs a read or a write at the edge ``u`` at which it accepts the request
+(see APB access to core-domain registers):
+
+- A read returns the flags as they stand before edge ``u``. It sees the full-scale
+  samples shown after edges up to ``u - 3``, and none of those after ``u - 2``
+  or later.
+- A write clears, at edge ``u``, each bit written as 1 and leaves the others.
+  When a hit sets the same bit at edge ``u`` (a sample after edge ``u - 2``), the
+  set wins and the bit stays 1. Samples after edge ``u - 1`` and later set it
+  again.
+
+``OUT_CLIP`` is 0 from edge ``R0`` on in core reset. ``ddc_valid`` is low from
+``R0`` and for 16 cycles after the core leaves reset, so the flags stay 0
+until the first valid output. An APB reset alone leaves the flags and their
+setting untouched.
+
 Pass-through
 ------------
 
@@ -545,7 +579,7 @@ edges after ``presetn`` changes.
      - Effect
    * - ``rst_n`` alone
      - 64 ``clk`` cycles and 4 ``pclk`` periods
-     - Core state to reset values: ``in_reg`` zeros, valid pipeline and pass-through valid bits clear, skews zero, ``CTRL``, ``STEP``, ``CAP_ADDR``, capture and loop state to their reset values, tile coefficients zero. An APB access to a core-domain register during it ends with ``pslverr = 1``.
+     - Core state to reset values: ``in_reg`` zeros, valid pipeline and pass-through valid bits clear, skews zero, ``CTRL``, ``STEP``, ``CAP_ADDR``, ``OUT_CLIP``, capture and loop state to their reset values, tile coefficients zero. An APB access to a core-domain register during it ends with ``pslverr = 1``.
    * - ``presetn`` alone
      - 4 ``pclk`` periods
      - APB side of the handshake and ``SCRATCH`` reset. The core keeps running and keeps every core-domain register.
