@@ -23,4 +23,6 @@ read_spef $::env(SPEF)
 
 # SLACK
 set slack [expr {[worst_slack -[dict get $sides $check]] * 1.0}]
-puts [format "HANDOFF %s %s %s %s %.3f ps" $::env(DESIGN) $::env(MODE) $::env(CORNER) $check $slack]
+# A level's name can differ from its design's (release 1.1's top is the ECO of tsc_top).
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $::env(DESIGN)}]
+puts [format "HANDOFF %s %s %s %s %.3f ps" $level $::env(MODE) $::env(CORNER) $check $slack]
