@@ -156,3 +156,49 @@ Second round
      - sign-off ``clocks`` and ``slack`` on the routed top of run 9 (port
        register arrivals within 17 ps, setup and hold met at SS, TT and FF in
        both modes); the run after the ECO stage has not repeated them
+
+Release 1.1 review
+==================
+
+The plan for release 1.1 (output full-scale flags as a functional ECO on the
+routed top) was reviewed in the same way, from the requirements, the plan's
+section on the change, the interface specification, the floorplan note, the top
+RTL, the worst paths and the scan chains. The patched testbench is
+``tb/tsc_top_tb.sv`` with ``eco/eco1/tb.patch`` applied, and ``clip`` is its new
+test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ``OUT_CLIP`` at 0x01C could not be reached. The APB side forwarded only
+       words 4 to 6 and 8 to 10 to the core, so a read of word 7 completed at
+       the setup edge with ``pslverr = 1`` and the request never rose.
+     - serious
+     - The APB decode forwards word 7; its changed cones count in the ECO's
+       goals and its ``[frozen]`` exceptions.
+     - ``clip`` (reads and clears of ``OUT_CLIP`` with ``pslverr = 0``); the
+       ECO's sign-off (``frozen``, ``goals``, ``equiv``)
+   * - At zero skew the output is 16 times the input, so a legal input of
+       -2048 gave -32768 and set the flag, while an input clipped at +2047 gave
+       +32752 and never reached +32767.
+     - serious
+     - The flag is set at or beyond +-32752 (16 x 2047, symmetric), as the
+       specification states.
+     - ``clip`` (every lane at +2047, -2048, +2046 and -2047 at zero skew, and
+       saturating outputs at non-zero skews, against the testbench's model);
+       the model's self-test
+   * - The ECO stage neither buffered nor repaired hold on the 300 to 460 um
+       nets between the north band and the east region (a 200 um leg was seen
+       at 444 ps slew against 250 ps), and new scan links on other clock
+       leaves could fail hold.
+     - serious
+     - The ECO stage buffers the new and changed nets and repairs setup and
+       hold on them, with the buffers in the bands and channels and counted in
+       the ECO's goals.
+     - the ECO's sign-off (``electrical``, ``slack`` at SS and FF in both
+       modes) and the flat timing check on the ECO top
