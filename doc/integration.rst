@@ -17,6 +17,37 @@ clocking and budgets). Sign-off figures below are those of run 13, which run
 reports were taken from those layouts, which are byte for byte the same in
 runs 12 to 14.
 
+Release 1.1
+===========
+
+Release 1.1 adds the register ``OUT_CLIP`` (0x01C), one sticky flag per output
+lane that shows when an output sample reached the converter's full scale
+(interface specification, Register map; specification, Output full-scale
+flags). It is a functional ECO on the routed top of release 1.0, so for the
+chip:
+
+- The top's GDS, LEF, netlist, SPEF, Liberty and constraints are new, and sit
+  in the hand-off's ``tsc_top_eco1/`` folder under the name ``tsc_top_eco1``.
+  The cell and module inside are still ``tsc_top``, with the same ports.
+- The pins, their order and shapes, the outline, the power grid, the bumps,
+  the port budgets and the tile's views are release 1.0's. The sign-off's
+  ``frozen`` check holds pins, pin order, outline and placement to release
+  1.0's routed top (the 467 gates that the change removed are its only
+  exceptions).
+- Scan chains 0 to 5 grow by 1 to 15 flops (32 in all), to at most 4,943
+  (scan table below); chains 6 to 8 are unchanged. The new flops sit inside
+  chains, so no chain ends on a new flop.
+- Software reads ``OUT_CLIP`` and writes 1 to clear its bits. The APB side now
+  forwards word 7 to the core, where release 1.0 answered it with
+  ``pslverr = 1``.
+
+The ECO top's sign-off figures differ a little from release 1.0's: setup
++34.2 ps at SS (was +43.2), hold +6.7 ps at FF (was +6.8), power 314.4 mW on
+the workload (was 313.6, an estimate), static IR drop 1.33% on VDD and 2.18%
+on VSS (estimates), clock mean arrival at the port registers 374.8 ps at SS.
+These come from the ECO's sign-off run in the run records (ECO of release
+1.1). Other figures in these notes are release 1.0's unless marked.
+
 Hand-off views
 ==============
 
@@ -621,8 +652,10 @@ flop.
 
 .. include:: scan_chains.rst
 
-The longest chain has 4,928 flops, so a full load takes 4,928 shift cycles,
-49.3 us at 10 ns. Each flop passes its ``QN`` output to the next flop's
+The table is generated from release 1.1's top. The longest chain has 4,943
+flops (4,928 in release 1.0), so a full load takes 4,943 shift cycles,
+49.4 us at 10 ns. The ECO inserted each new flop after the nearest core-domain
+flop of a chain. Each flop passes its ``QN`` output to the next flop's
 ``SI``, so the shift data is inverted at every stage. A scan shift through
 every chain passes in simulation at both levels (run 13). Each of the tile's
 four chains runs up and back down one quarter of its width, with its ports on

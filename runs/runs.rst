@@ -171,3 +171,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 9
      - ``15-release-1.0.rst``
+   * - 16
+     - top (ECO)
+     - release 1.1's ECO on run 15's routed top, routed and signed off: goals for cells added and nets rerouted missed, every check else passed
+     - +34.2 (sign-off); flat check SS +32.1
+     - 0
+     - +6.7 (sign-off, FF); flat check FF +6.4
+     - 0
+     - 0
+     - 4,437.0
+     - ``16-eco1.rst``

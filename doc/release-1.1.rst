@@ -1,0 +1,108 @@
+=================
+Release 1.1 notes
+=================
+
+Release 1.1 adds one sticky full-scale flag per output lane, so that software
+sees an output that reached the converter's full scale. It is a functional ECO
+on the routed top of release 1.0: the tile, the SRAMs, the pins, the outline,
+the power grid and the port budgets are unchanged. Release 1.0 stays as it was
+(commit ``603e3c9``), and ``make`` still rebuilds its layouts byte for byte.
+
+Contents
+========
+
+- Register ``OUT_CLIP`` at 0x01C, core domain, reset 0: bit ``K`` is set in
+  every cycle in which ``ddc_valid`` is 1 and output sample ``K`` is at least
+  +32752 or at most -32752, and cleared by writing 1; a set meeting a clear
+  wins. The APB side forwards word 7 to the core. The specification (Output
+  full-scale flags) and the interface specification give the cycle rules and
+  the outcomes where requests meet.
+- The RTL, testbench and model changes as patches in ``eco/eco1/``, which make
+  applies to a copy under ``build/tsc_top_eco1/src/``.
+- The ECO stages (``flow/eco1``): synthesis of the patched copy, the changed
+  and new registers' fan-in cones copied into release 1.0's routed top by
+  register name and the dead gates swept, placement of the new cells with every
+  other cell fixed, clock and scan hookup, buffering and repair of the new nets,
+  incremental routing, fill, GDS and views.
+- The ECO's sign-off configuration ``signoff/tsc_top_eco1.toml``, with the
+  top's locked limits, a ``[frozen]`` table on release 1.0's routed top and
+  goals for the change.
+- The hand-off of release 1.1: the tile's views of release 1.0 and the ECO
+  top's GDS, LEF, netlist, SPEF, Liberty and constraints in ``tsc_top_eco1/``
+  (cell ``tsc_top``). The integration notes (Release 1.1) say what changes for
+  the chip.
+
+Figures
+=======
+
+The ECO's figures come from run 16, its first run and whole sign-off. Figures
+that rest on the SRAMs' typical-only model are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top (run 15)
+     - Release 1.1 top (run 16)
+   * - setup slack at SS (sign-off)
+     - +43.2 ps
+     - +34.2 ps
+   * - hold slack at FF (sign-off)
+     - +6.8 ps
+     - +6.7 ps
+   * - flat timing, setup at SS and hold at FF
+     - +40.3 ps, +6.3 ps
+     - +32.1 ps, +6.4 ps
+   * - cells placed (tiles as macros)
+     - 29,863
+     - 30,747
+   * - power at the workload, TT
+     - 313.6 mW (estimate)
+     - 314.4 mW (estimate)
+   * - static IR drop
+     - 1.31% VDD, 2.18% VSS (estimate)
+     - 1.33% VDD, 2.18% VSS (estimate)
+   * - coverage, lines and branches
+     - 99.06%, 98.70%
+     - 99.08%, 98.74%
+   * - mutants caught, all and control
+     - 29 of 30, 19 of 20
+     - 29 of 30, 19 of 20
+   * - longest scan chain
+     - 4,928 flops
+     - 4,943 flops
+
+.. list-table:: The ECO against its goals
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - Run 16
+   * - cells added
+     - at most 1,200
+     - 1,351 (missed)
+   * - cells removed
+     - at most 560
+     - 467
+   * - start cells resized
+     - 0
+     - 0
+   * - start cells moved
+     - 0
+     - 0
+   * - nets rerouted
+     - at most 2,600
+     - 6,133 (missed)
+
+Open items
+==========
+
+- Two goals of the ECO are missed and stand in ``signoff/pending``: 1,351
+  cells added against at most 1,200, and 6,133 nets rerouted against at most
+  2,600 (run record, ECO of release 1.1). The ECO's sign-off therefore ends
+  OPEN, and fails under the release bars, while every other check of it passes.
+- Release 1.0's open items stand: the two surviving top mutants with their
+  formal proofs (they survive in the ECO's configuration too), the sign-off's
+  RTL check resting partly on random cycles (35 of 19,577 compare points at
+  the ECO top), the deck on sampled windows, the SRAMs' typical-only model, and
+  the skew loop's limit on commensurate tones.
