@@ -7,6 +7,7 @@ sees an output that reached the converter's full scale. It is a functional ECO
 on the routed top of release 1.0: the tile, the SRAMs, the pins, the outline,
 the power grid and the port budgets are unchanged. Release 1.0 stays as it was
 (commit ``603e3c9``), and ``make`` still rebuilds its layouts byte for byte.
+Release 1.1 is commit ``06c62e6`` on main, named in the README.
 
 Contents
 ========
@@ -35,7 +36,12 @@ Contents
 Figures
 =======
 
-The ECO's figures come from run 16, its first run and whole sign-off. Figures
+The ECO's figures come from run 16, its first run and whole sign-off, and run
+17, ``make release`` from a fresh clone at the release commit, repeated them
+with the same layout. In run 17 the tile and release 1.0's top ended SIGNOFF
+PASS under the release bars and the ECO top SIGNOFF FAIL on its two open goals
+alone; every own check passed, and the hand-off, timed alone, gave the
+sign-off's slacks within 0.30 ps. Figures
 that rest on the SRAMs' typical-only model are estimates.
 
 .. list-table::
@@ -101,6 +107,17 @@ Open items
   cells added against at most 1,200, and 6,133 nets rerouted against at most
   2,600 (run record, ECO of release 1.1). The ECO's sign-off therefore ends
   OPEN, and fails under the release bars, while every other check of it passes.
+- The ``clip`` test cannot pin the cycle rules of ``OUT_CLIP`` to one edge. The
+  core accepts an access at an edge known only within a window of about 65
+  clock cycles, so the test judges reads and clears across that window. A
+  set one edge early, a read that returns the value after its edge, or a
+  clear that wins over a set at the same edge would pass it (found by
+  altering the testbench's own model: 14 of 17 changes were caught).
+- The mutants bars hold only for the sign-off's default draw. Draws with
+  seeds 2 and 3 leave 7 and 8 of 30 mutants alive (76.7% and 73.3%, under the
+  85% bar), in release 1.0's configuration and in the ECO's alike, mostly in
+  the tiles' multiplier rows, carry-save trees and rounding sticky bits. The
+  testbench needs better tests for them.
 - Release 1.0's open items stand: the two surviving top mutants with their
   formal proofs (they survive in the ECO's configuration too), the sign-off's
   RTL check resting partly on random cycles (35 of 19,577 compare points at

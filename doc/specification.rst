@@ -341,7 +341,8 @@ performs a read or a write at the edge ``u`` at which it accepts the request
   set wins and the bit stays 1. Samples after edge ``u - 1`` and later set it
   again.
 
-``OUT_CLIP`` is 0 from edge ``R0`` on in core reset. ``ddc_valid`` is low from
+``OUT_CLIP`` is 0 from edge ``R0`` on in core reset, and sets from samples
+shown before ``R0`` that would land at ``R0`` or later are dropped. ``ddc_valid`` is low from
 ``R0`` and for 16 cycles after the core leaves reset, so the flags stay 0
 until the first valid output. An APB reset alone leaves the flags and their
 setting untouched.

@@ -5,7 +5,8 @@ Run 16 is the first run of the ECO stages (``make tsc_top_eco1``) on release 1.0
 (``build/tsc_top/eco.odb``, the layout of runs 12 to 15), and the whole sign-off of the result
 (``signoff run signoff/tsc_top_eco1.toml --record``), with the files of commit ``ef8268c``. The change is release 1.1's
 ``OUT_CLIP`` register (specification, Output full-scale flags). The goals of the ECO's configuration
-were set from the plan before this run and are not changed by it.
+come from the plan's netlist comparison, made before the ECO stages first ran, and were written into the
+configuration before any count of that first run was read. They are not changed by it.
 
 Plan and goals
 --------------
@@ -108,14 +109,15 @@ fails under the release bars.
 - Cells added, 1,351 against 1,200. The repair added 440 cells where the plan allowed 250: 183 slew
   buffers, 163 setup rebuffers toward the flow's 40 ps repair margin and 94 hold cells. The east region
   around ``u_core_regs`` and the loop was already full, so 425 of the 911 new cells were legalized more
-  than 12 rows from their seeds (up to 220 um), which lengthened their nets. Seeding those cells at the
-  nearest point outside the tiles and SRAMs was tried and moved nothing closer, so crowding, not the
-  seeds, is the cause.
+  than 12 rows from their seeds (up to 220 um), which lengthened their nets. A second attempt seeded
+  the cells at the nearest point outside the tiles and SRAMs: it left 406 cells more than 12 rows away
+  and came out of the repair at -1.2 ps of setup at SS, so it was stopped before routing and not kept.
+  Crowding, not the seeds, is the cause.
 - Nets rerouted, 6,133 against 2,600. 2,494 nets changed pins, about what the plan counted, but the
   router moved about 3,600 untouched neighbours while it cleared the 1,300 violations that the new cells
   in the east region first left. The plan's fifth for neighbours was far short.
 
-Only one attempt was made at each. A smaller cone (a patch of the old read multiplexer instead of a copy
+No further attempt was made in this release. A smaller cone (a patch of the old read multiplexer instead of a copy
 of the new one) or holding the untouched wires during the route would be the next attempts.
 
 Not checked

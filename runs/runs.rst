@@ -181,3 +181,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - 4,437.0
      - ``16-eco1.rst``
+   * - 17
+     - all
+     - release 1.1: ``make release`` from a fresh clone at commit ``06c62e6``: tile and release 1.0's top SIGNOFF PASS under the release bars with run 15's DEFs; the ECO top FAIL on its two open goals only, its DEF equal to run 16's; hand-off timed within 0.30 ps
+     - tile +56.4, top +43.2, ECO top +34.2 (sign-off)
+     - 0
+     - tile +6.4, top +6.8, ECO top +6.7 (sign-off, FF)
+     - 0
+     - 0
+     - as runs 15 and 16
+     - ``17-release-1.1.rst``

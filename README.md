@@ -20,18 +20,19 @@ Release 1.1's changes to this layout are drawn in `runs/16-eco1.png`.
 
 ## Status
 
-**Release 1.1.** It adds the register `OUT_CLIP`, one sticky full-scale flag
-per output lane, as a functional ECO on the routed top of release 1.0
-(`tsc_top_eco1`, patches in `eco/eco1/`). The ECO passes every check of its
-sign-off but its goals for cells added and nets rerouted (run 16), which stand
-in `signoff/pending`, so release 1.1's top is not signed off. `make release`
-from a fresh clone at the release commit builds and judges the tile, release
-1.0's top and the ECO under the release bars (run 17, recorded in `runs/`).
+**Release 1.1 is commit `06c62e6`.** It adds the register `OUT_CLIP`, one
+sticky full-scale flag per output lane, as a functional ECO on the routed top
+of release 1.0 (`tsc_top_eco1`, patches in `eco/eco1/`). One `make release`
+from a fresh clone at that commit (run 17, 6,796 s) ended SIGNOFF PASS for the
+tile and release 1.0's top under the release bars, and SIGNOFF FAIL for the
+ECO top on its two open goals alone (cells added and nets rerouted, listed in
+`signoff/pending`), with every own check and the hand-off timing check
+passing. Release 1.1's top is therefore not signed off.
 
 **Release 1.0 is commit `603e3c9`, signed off at both levels under the
 release bars** (run 15, `make release` from a fresh clone, 4,107 s). Its RTL,
 testbench and layouts are unchanged: `make` still rebuilds its routed DEFs
-byte for byte. The release notes in `doc/` give the contents, figures and open
+byte for byte (run 17). The release notes in `doc/` give the contents, figures and open
 items of each release.
 
 ## Targets and results
@@ -39,7 +40,8 @@ items of each release.
 The tile and release 1.0's top come from run 15 (`make release` at
 `603e3c9`), whose routed layouts are those of runs 12 to 14 byte for byte.
 Release 1.1's top comes from run 16, the ECO's first run and whole sign-off
-(with the files of commit `ef8268c`). Figures that rest on the
+(with the files of commit `ef8268c`), which run 17 repeats at `06c62e6`
+with the same layout and figures. Figures that rest on the
 SRAMs' typical-only model are estimates.
 
 | Target | Required | Tile | Top, release 1.0 | Top, release 1.1 |
@@ -83,9 +85,11 @@ Closed:
   on the ECO top.
 - Hand-off (`make handoff`): GDS, LEF, netlist, SPEF, Liberty for SS, TT and FF
   and standalone constraints for both modes, of the tile and of release 1.1's
-  top. `make handoff-timing` times it alone against the sign-off.
-- `make ci` passes in a fresh clone with an empty home folder: 31 steps in
-  1,212 s at commit `5a087a2`, before the ECO's four steps were added.
+  top. Timed alone, it gives the sign-off's slacks within 0.30 ps (run 17).
+- `make ci` in a fresh clone with an empty home folder at the release 1.1
+  commit, beside run 17: 34 of 35 steps passed in 1,749 s. The ECO's
+  flow-result check lacked the accepted unconstrained endpoints under the ECO's
+  level name; commit `cc74f05` adds them, and the step then passed.
 
 Open:
 - Two goals of the ECO are missed (`signoff/pending`): 1,351 cells added
@@ -93,7 +97,21 @@ Open:
   where the plan allowed 250, and 6,133 nets rerouted against at most 2,600,
   since the router moved about 3,600 untouched neighbours in the crowded east
   region. So release 1.1's top is not signed off: its sign-off ends OPEN, and
-  fails under the release bars. One attempt was made at each.
+  fails under the release bars. Two attempts were made at the cell count, one
+  at the nets (run record, ECO of release 1.1).
+- The `clip` test cannot pin the cycle rules of `OUT_CLIP` to one edge. The
+  core accepts an access at an edge known only within a window of about 65
+  clock cycles, so the test judges reads and clears across that window. A
+  set one edge early, a read that returns the value after its edge, or a
+  clear that wins over a set at the same edge would pass it (found by
+  altering the testbench's own model: 14 of 17 changes were caught).
+- The mutants bars hold only for the sign-off's default draw. Draws with
+  seeds 2 and 3 leave 7 and 8 survivors of 30 (76.7% and 73.3%, under the
+  85% bar) in release 1.0's configuration and in the ECO's alike, mostly in
+  the tiles' multiplier rows, carry-save trees and rounding sticky bits, with
+  a few in the loop and the APB handshake (`u_apb.req_wdata` loading at every
+  setup, `u_core_regs.ack` held high). The testbench needs better tests for
+  them; none has been written yet.
 - The sign-off command counts two top mutants as survivors (the correlator's
   clock gate enable held at 1, the coefficient window held at 1), in both
   releases. Neither shows at a port of the top, so no test of the testbench can
