@@ -89,7 +89,8 @@ Closed:
 - `make ci` in a fresh clone with an empty home folder at the release 1.1
   commit, beside run 17: 34 of 35 steps passed in 1,749 s. The ECO's
   flow-result check lacked the accepted unconstrained endpoints under the ECO's
-  level name; commit `cc74f05` adds them, and the step then passed.
+  level name; commit `cc74f05` adds them. At commit `1d2ee15`, alone, all 35
+  steps passed in 1,868 s.
 
 Open:
 - Two goals of the ECO are missed (`signoff/pending`): 1,351 cells added
