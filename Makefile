@@ -91,7 +91,7 @@ tsc_top_eco1_STAGES = edit repair route
 tsc_top_eco1_LAST = route
 tsc_top_eco1_START = $(BUILD)/tsc_top/$(tsc_top_LAST).odb
 tsc_top_eco1_edit_INPUTS = $(BUILD)/tsc_top_eco1/synth.v eco/eco1/registers.txt $(BUILD)/tsc_top/synth.v \
-  flow/common/eco_cones.py flow/eco1/common.tcl
+  flow/common/eco_cones.py flow/common/eco_signatures.py flow/eco1/common.tcl
 tsc_top_eco1_repair_INPUTS = flow/eco1/common.tcl $(PNR_REPAIR_SETTINGS)
 tsc_top_eco1_route_INPUTS = flow/eco1/common.tcl flow/common/eco_compare.py $(BUILD)/tsc_top/eco.def \
   $(BUILD)/tsc_top_eco1/edit.def

@@ -23,8 +23,8 @@ CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(add
 
 # The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
 # Release 1.1's ECO adds its patch and synthesis, its stages on the routed top, their results, its
-# equivalence and its testbench run.
-CI_ECO_STEPS = eco1-flow results-tsc_top_eco1 equiv-tsc_top_eco1 bench-eco1
+# equivalence and its testbench run, and a test of the proof by which the netlist edit reuses start logic.
+CI_ECO_STEPS = eco-reuse eco1-flow results-tsc_top_eco1 equiv-tsc_top_eco1 bench-eco1
 
 CI_STEPS = model filters fault-tests formal unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
@@ -168,6 +168,9 @@ ci-flow:
 ci-eco1-flow:
 	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
 	  $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).odb $(BUILD)/tsc_top_eco1/reports/$(tsc_top_eco1_LAST).rpt
+
+ci-eco-reuse:
+	python3 tests/eco/test_cone_reuse.py
 
 ci-results-tsc_top_eco1:
 	python3 signoff/checks/check_flow.py --pending $(PENDING) tsc_top_eco1 $(BUILD)/tsc_top_eco1 \

@@ -47,14 +47,35 @@
  assign skew_wr = write && sel_skew && index_ok;
  assign skew_wr_index = index;
  assign skew_wr_data = req_wdata[15:0];
-@@ -148,6 +162,7 @@
-             ADDR_CTRL:        read_value = {31'd0, loop_en};
-             ADDR_STEP:        read_value = {27'd0, step};
-             ADDR_LOOP_STATUS: read_value = {15'd0, last_ok, update_count};
-+            ADDR_OUT_CLIP:    read_value = {{(32-LANES){1'b0}}, out_clip};
-             ADDR_CAP_CTRL:    read_value = {30'd0, cap_done, cap_busy};
-             ADDR_CAP_ADDR:    read_value = {21'd0, cap_addr};
-             default:          read_value = 32'd0;
+@@ -162,15 +176,22 @@
+ wire answer_now = accept && !read_start;
+ wire answer_capture = cap_read_valid;
+ 
++// Release 1.0's next read data stays one kept word, so that the ECO reuses its routed read
++// multiplexer. A read of OUT_CLIP gets zero there, and the flags are merged after it.
++(* keep *) wire [31:0] ack_rdata_base = answer_now ? ((read && !read_capture) ? read_value : 32'd0) :
++                                       answer_capture ? cap_read_data : ack_rdata;
++wire [31:0] ack_rdata_clip = (read && req_addr == ADDR_OUT_CLIP) ? {{(32-LANES){1'b0}}, out_clip} : 32'd0;
++
++always @(posedge clk) begin
++    if (answer_now || answer_capture)
++        ack_rdata <= ack_rdata_base | ack_rdata_clip;
++end
++
+ always @(posedge clk) begin
+-    if (answer_now) begin
+-        ack_rdata <= (read && !read_capture) ? read_value : 32'd0;
++    if (answer_now)
+         ack_error <= read_capture && cap_busy;
+-    end
+-    else if (answer_capture) begin
+-        ack_rdata <= cap_read_data;
++    else if (answer_capture)
+         ack_error <= 1'b0;
+-    end
+ end
+ 
+ always @(posedge clk) begin
 --- a/rtl/top/tsc_top.v
 +++ b/rtl/top/tsc_top.v
 @@ -163,6 +163,24 @@

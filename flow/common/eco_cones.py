@@ -4,6 +4,8 @@ import re
 import sys
 from collections import defaultdict
 
+from eco_signatures import CellFunctions, Prover, Simulation
+
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|[()\[\]{},;:.#=]")
 REGISTER = re.compile(r"^(S?DFF|SDF)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -62,7 +64,7 @@ class Netlist:
                 self._declare(body)
             elif word in ("wire", "reg", "assign"):
                 if word == "assign":
-                    fail("assign statements are not handled")
+                    self._assign(body)
             else:
                 self._instance(body, directions)
         for name, (cell, pins) in self.instances.items():
@@ -82,6 +84,14 @@ class Netlist:
         for port, direction in self.ports.items():
             if direction == "input":
                 self.driver[port] = ("port", port, None)
+
+    def _assign(self, body):
+        # The database's netlist joins scan outputs to their nets by assignment; nothing else may.
+        if "=" not in body:
+            fail(f"cannot read the assignment {' '.join(body)}")
+        target = self._nets(body[1:body.index("=")])
+        if len(target) != 1 or self.ports.get(target[0]) != "output":
+            fail(f"assignment to {target}, which is not one output port")
 
     def _declare(self, body):
         direction = body[0]
@@ -172,19 +182,20 @@ def read_patterns(path):
     return patterns
 
 
-def read_polarity(path):
-    polarity = {}
+def read_register_record(path):
+    """Instance, pin and polarity of each register bit of the source, from the synthesis record."""
+    record = {}
     try:
         with open(path) as handle:
             for line in handle:
                 if line.startswith("#"):
                     continue
                 fields = line.rstrip("\n").split("\t")
-                if len(fields) >= 5:
-                    polarity[fields[2]] = (fields[3], fields[4])
+                if len(fields) >= 5 and fields[1] == "kept":
+                    record[fields[0]] = (fields[2], fields[3], fields[4])
     except FileNotFoundError:
         return None
-    return polarity
+    return record
 
 
 def main():
@@ -195,12 +206,19 @@ def main():
     parser.add_argument("--registers", required=True)
     parser.add_argument("--masters", required=True)
     parser.add_argument("--prefix", required=True)
+    parser.add_argument("--start", required=True)
+    parser.add_argument("--liberty", required=True, nargs="+")
+    parser.add_argument("--width", type=int, default=4096)
+    parser.add_argument("--timeout", type=int, default=20000)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     directions = read_directions(args.masters)
     new = Netlist(args.new, directions)
     old = Netlist(args.old, directions)
+
+    new_record = read_register_record(re.sub(r"\.v$", ".registers.tsv", args.new))
+    old_record = read_register_record(re.sub(r"\.v$", ".registers.tsv", args.old))
 
     # REGISTERS
     new_registers = new.registers()
@@ -224,8 +242,47 @@ def main():
 
     # POLARITY
     # Both netlists must read every register at the same pin and with the same sense as the database.
-    new_polarity = read_polarity(re.sub(r"\.v$", ".registers.tsv", args.new))
-    old_polarity = read_polarity(re.sub(r"\.v$", ".registers.tsv", args.old))
+    new_polarity = new_record and {instance: (pin, polarity) for instance, pin, polarity in new_record.values()}
+    old_polarity = old_record and {instance: (pin, polarity) for instance, pin, polarity in old_record.values()}
+
+    # START LOGIC
+    # A cone net whose function, over the registers, ports and macro pins, equals that of a start net is
+    # taken from the database instead of being copied. Functions are compared on one shared draw of
+    # random values; the equivalence check of the final netlist proves the result.
+    cells = CellFunctions(args.liberty)
+    start = Netlist(args.start, directions)
+    for netlist in (new, start):
+        unknown = {cell for cell, _ in netlist.instances.values()
+                   if cell in directions and re.match(r".*ASAP7", cell) and not CLOCK_GATE.match(cell)
+                   and cell not in cells.functions
+                   and any(d == "OUTPUT" for d in directions[cell].values())}
+        if unknown:
+            fail(f"no function for the cells {sorted(unknown)[:5]}")
+
+    def register_key(name, cell):
+        if REGISTER.match(cell) or CLOCK_GATE.match(cell) or re.match(r"^D[HL]L", cell):
+            return re.sub(r"\$_.*$", "", name)
+        return None
+
+    new_values = Simulation(new, cells, args.width, 1, register_key)
+    start_values = Simulation(start, cells, args.width, 1, register_key)
+    start_nets = defaultdict(list)
+    for net, source in start.driver.items():
+        if source[0] != "cell":
+            continue
+        value = start_values.value(net)
+        if value not in (0, start_values.mask):
+            start_nets[value].append(net)
+    matched = []
+    prover = Prover(args.timeout)
+    proved = {}
+
+    def start_copies(net):
+        """Start nets proved equal to a net of the new netlist."""
+        if net not in proved:
+            proved[net] = [candidate for candidate in sorted(start_nets.get(new_values.value(net), []))
+                           if prover.equal(new_values, net, start_values, candidate)]
+        return proved[net]
 
     # CONES
     gates = {}
@@ -251,7 +308,7 @@ def main():
             leaves["port"] += 1
             return f"port {tcl(net)}"
         _, name, pin = source
-        cell = new.instances[name][0]
+        cell, pins = new.instances[name]
         if REGISTER.match(cell):
             if pin != "QN":
                 fail(f"{endpoint} reads {name} at {pin}; the database flops have QN only")
@@ -264,6 +321,13 @@ def main():
             return f"macro {tcl(db_name(name))} {tcl(pin)}"
         if CLOCK_GATE.match(cell):
             fail(f"clock gate {name} in the cone of {endpoint}")
+        candidates = start_copies(net)
+        if candidates:
+            matched.append(net)
+            leaves["start net"] += 1
+            return f"match {{{' '.join(tcl(n) for n in sorted(candidates))}}}"
+        if re.match(r"^BUF", cell):
+            return reference(pins[("A", None)], endpoint)
         copy(name, endpoint)
         return f"net {tcl(net_name(net))}"
 
@@ -287,6 +351,10 @@ def main():
         d = new.instances[name][1].get(("D", None))
         endpoints.append((name, reference(d, name)))
 
+    prover.close()
+    print(f"eco_cones: {prover.counts['unsat']} start nets proved equal, {prover.counts['sat']} refuted, "
+          f"{prover.counts['unknown']} undecided")
+
     # OUTPUT
     with open(args.out, "w") as out:
         out.write(f"set eco_changed {{{' '.join(tcl(db_name(n)) for n in changed)}}}\n")
@@ -309,7 +377,8 @@ def main():
             out.write(f"  {{{tcl(db_name(name))} {ref}}}\n")
         out.write("}\n")
     print(f"eco_cones: {len(gates)} gates and {len(nets)} nets copied; cone inputs: {leaves['register']} "
-          f"register outputs, {leaves['port']} ports, {leaves['macro']} macro pins")
+          f"register outputs, {leaves['port']} ports, {leaves['macro']} macro pins, {leaves['start net']} start nets "
+          f"({len(set(matched))} functions)")
 
 
 if __name__ == "__main__":

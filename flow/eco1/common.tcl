@@ -122,6 +122,34 @@ proc copies {net} {
   return $found
 }
 
+# A start net that the cone copier proved equal to a net of the new netlist, by its name in the written netlist.
+proc find_start_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} { set net [$::block findNet [string map {[ \\[ ] \\]} $name]] }
+  if {$net eq "NULL"} { error "no start net $name" }
+  return $net
+}
+
+# The database net for a cone input near a place.
+proc cone_input {kind ref extra x y} {
+  if {$kind eq "match"} {
+    set best ""
+    set best_distance inf
+    foreach name $ref {
+      set net [find_start_net $name]
+      if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+      set gap [distance [driver_place $net] [list $x $y]]
+      if {$gap < $best_distance} {
+        set best $net
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} { error "no usable start net among $ref" }
+    return $best
+  }
+  return [nearest_copy [source_net $kind $ref $extra] $x $y]
+}
+
 proc nearest_copy {net x y} {
   set best $net
   set best_distance inf
@@ -345,9 +373,25 @@ proc repair_eco {} {
   global_route -start_incremental
   repair_design -slew_margin 20 -cap_margin 10
   repair_timing -setup -setup_margin $::setup_margin -skip_remap -skip_cell_moves
+
+  # Hold repair keeps to the ECO's own nets and the scan links into new flops. A start net that only gained
+  # a load of the ECO would otherwise get delay cells for old paths that meet hold with less than the margin,
+  # such as those to the output ports.
+  set start_nets {}
+  foreach net [$::block getNets] {
+    if {![is_marked $net] || [$net isDoNotTouch] || [string match ${::eco_prefix}_* [$net getName]]} continue
+    set scan_link 0
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SI" && [is_marked [$term getInst]]} { set scan_link 1 }
+    }
+    if {$scan_link} continue
+    $net setDoNotTouch 1
+    lappend start_nets $net
+  }
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
   repair_timing -hold -hold_margin $::hold_margin
   set_dont_use $::kit_dont_use
+  foreach net $start_nets { $net setDoNotTouch 0 }
 
   set added 0
   foreach inst [$::block getInsts] {

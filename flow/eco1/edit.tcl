@@ -15,8 +15,9 @@ foreach lib [$db getLibs] {
   }
 }
 close $out
+write_verilog $work/start.v
 exec python3 $helper --new $new_netlist --old $old_netlist --registers $register_list --masters $work/pins.tsv \
-  --prefix $eco_prefix --out $work/cones.tcl >@ stdout
+  --start $work/start.v --liberty {*}[kit_libs SS] --prefix $eco_prefix --out $work/cones.tcl >@ stdout
 source $work/cones.tcl
 
 # Every register of the new netlist is either in the database under its own name or new.
@@ -111,9 +112,8 @@ foreach link $eco_links {
     $term connect [$block findNet $ref]
     continue
   }
-  set source [source_net $kind $ref $extra]
   lassign [dict get $anchor $name] x y
-  set net [nearest_copy $source $x $y]
+  set net [cone_input $kind $ref $extra $x $y]
   $term connect $net
   mark $net
   incr joined_old
@@ -136,7 +136,7 @@ foreach endpoint $eco_endpoints {
     set net [$block findNet $ref]
   } else {
     lassign [owner_place $name] x y
-    set net [nearest_copy [source_net $kind $ref $extra] $x $y]
+    set net [cone_input $kind $ref $extra $x $y]
     mark $net
   }
   $term connect $net
@@ -193,8 +193,8 @@ puts [format "edit: %d cells added (%d gates, %d new registers), %d cells remove
 puts "edit: $joined_old cone inputs joined to database nets, [llength $cut_nets] register inputs cut"
 
 # SEEDS
-# A gate starts at its cone's register and moves to the centroid of its pins a number of times; pins on
-# database nets stay where their drivers are. The hits' comparators keep to the north band.
+# A gate starts at its cone's register and moves to the centroid of its pins a number of times; pins of
+# start cells stay where they are. The hits' comparators keep to the north band.
 set position $anchor
 dict for {name place} $target { dict set position $name $place }
 proc pin_places {inst} {
@@ -208,8 +208,9 @@ proc pin_places {inst} {
       set name [$peer getName]
       if {[dict exists $::position $name]} {
         lappend places [dict get $::position $name]
-      } elseif {[$other isOutputSignal]} {
-        lappend places [centre $peer]
+      } else {
+        set box [$other getBBox]
+        lappend places [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
       }
     }
     foreach port [$net getBTerms] {
@@ -219,8 +220,22 @@ proc pin_places {inst} {
   }
   return $places
 }
+# A gate that drives a register's data input stays at that register, since it ends the register's paths.
+set pinned {}
+foreach {name owners} $gate_owners {
+  foreach term [[$block findInst $name] getITerms] {
+    if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
+    foreach load [[$term getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D" && [is_flop [$load getInst]]} {
+        dict set pinned $name [owner_place [[$load getInst] getName]]
+      }
+    }
+  }
+}
+dict for {name place} $pinned { dict set position $name $place }
 for {set round 0} {$round < 30} {incr round} {
   foreach {name owners} $gate_owners {
+    if {[dict exists $pinned $name]} continue
     set places [pin_places [$block findInst $name]]
     if {![llength $places]} continue
     set x [mean [lmap place $places { lindex $place 0 }]]
