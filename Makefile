@@ -94,7 +94,7 @@ tsc_top_eco1_edit_INPUTS = $(BUILD)/tsc_top_eco1/synth.v eco/eco1/registers.txt 
   flow/common/eco_cones.py flow/common/eco_signatures.py flow/eco1/common.tcl
 tsc_top_eco1_repair_INPUTS = flow/eco1/common.tcl $(PNR_REPAIR_SETTINGS)
 tsc_top_eco1_route_INPUTS = flow/eco1/common.tcl flow/common/eco_compare.py $(BUILD)/tsc_top/eco.def \
-  $(BUILD)/tsc_top_eco1/edit.def
+  $(BUILD)/tsc_top_eco1/edit.def flow/common/held_route.tcl flow/common/held_nets.py
 
 $(ECO1_DIR)/src.sig: $(ECO1_ORIGINALS) $(ECO1_PATCHES) FORCE
 	$(call sign)
