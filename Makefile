@@ -94,7 +94,7 @@ tsc_top_eco1_edit_INPUTS = $(BUILD)/tsc_top_eco1/synth.v eco/eco1/registers.txt 
   flow/common/eco_cones.py flow/common/eco_signatures.py flow/eco1/common.tcl
 tsc_top_eco1_repair_INPUTS = flow/eco1/common.tcl $(PNR_REPAIR_SETTINGS)
 tsc_top_eco1_route_INPUTS = flow/eco1/common.tcl flow/common/eco_compare.py $(BUILD)/tsc_top/eco.def \
-  $(BUILD)/tsc_top_eco1/edit.def flow/common/held_route.tcl flow/common/held_nets.py
+  $(BUILD)/tsc_top_eco1/edit.def flow/common/held_route.tcl flow/common/held_nets.py tools/held_route_messages.tcl
 
 $(ECO1_DIR)/src.sig: $(ECO1_ORIGINALS) $(ECO1_PATCHES) FORCE
 	$(call sign)
@@ -338,12 +338,12 @@ $(BUILD)/tsc_top/reports/power_sources.toml: $(BUILD)/tsc_top/reports/power_sour
 picture: $(BUILD)/tsc_top/$(tsc_top_LAST).def $(KIT_LEFS) $(tsc_top_MACRO_LEFS) flow/common/picture.py
 	$(PYTHON_EXE) flow/common/picture.py $(BUILD)/tsc_top/$(tsc_top_LAST).def doc/tsc_top.png $(KIT_LEFS) $(tsc_top_MACRO_LEFS)
 
-# The ECO's picture for its run record: the new cells and registers on release 1.0's top, and the places of the
-# cells that it removed.
+# The ECO's picture for its run record (run 18; run 16's picture came from the first ECO): the new cells and
+# registers on release 1.0's top, and the places of the cells that it removed.
 .PHONY: eco1-picture
 eco1-picture: $(BUILD)/tsc_top/$(tsc_top_LAST).def $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).def flow/eco1/picture.py
 	$(PYTHON_EXE) flow/eco1/picture.py $(BUILD)/tsc_top/$(tsc_top_LAST).def \
-	  $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).def runs/16-eco1.png $(KIT_LEFS) $(tsc_top_MACRO_LEFS)
+	  $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).def runs/18-eco1.png $(KIT_LEFS) $(tsc_top_MACRO_LEFS)
 
 # The top's sign-off configuration includes the bump list, so the level's target builds it.
 tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml

@@ -4,7 +4,8 @@ source flow/eco1/common.tcl
 set block [ord::get_db_block]
 set reports [file dirname $::env(OUTPUT)]/reports
 file mkdir $reports
-lassign $::env(STAGE_INPUTS) common compare start_def edit_def held_script held_helper
+lassign $::env(STAGE_INPUTS) common compare start_def edit_def held_script held_helper held_messages
+source $held_messages
 
 # HELD ROUTE
 # The router moves neighbouring wires, clock trunks too, whatever their wire type or dont_touch, so the ECO's
@@ -81,9 +82,9 @@ proc held_route {reference name} {
     file delete $record
     set failed [catch {exec [info nameofexecutable] -no_init -no_splash -threads [thread_count] -exit $::held_script \
       > $log 2>@1}]
-    puts [join [lsearch -all -inline [split [read_text $log] \n] "held route:*"] \n]
+    puts [read_text $log]
     if {!$failed} break
-    set shut [lmap {- pin} [regexp -all -inline {No access point for (\S+) \(} [read_text $log]] { set pin }]
+    set shut [lmap {- pin} [regexp -all -inline $::shut_pin_message [read_text $log]] { set pin }]
     if {![llength $shut]} { error "$name route failed, see $log" }
     set out [open $pins a]
     puts $out [join $shut \n]
