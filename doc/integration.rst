@@ -32,9 +32,9 @@ chip:
 - The pins, their order and shapes, the outline, the power grid, the bumps,
   the port budgets and the tile's views are release 1.0's. The sign-off's
   ``frozen`` check holds pins, pin order, outline and placement to release
-  1.0's routed top (the 467 gates that the change removed are its only
+  1.0's routed top (the 59 gates that the change removed are its only
   exceptions).
-- Scan chains 0 to 5 grow by 1 to 15 flops (32 in all), to at most 4,943
+- Scan chains 0 to 5 grow by 2 to 14 flops (32 in all), to at most 4,942
   (scan table below); chains 6 to 8 are unchanged. The new flops sit inside
   chains, so no chain ends on a new flop.
 - Software reads ``OUT_CLIP`` and writes 1 to clear its bits. The APB side now
@@ -42,11 +42,13 @@ chip:
   ``pslverr = 1``.
 
 The ECO top's sign-off figures differ a little from release 1.0's: setup
-+34.2 ps at SS (was +43.2), hold +6.7 ps at FF (was +6.8), power 314.4 mW on
-the workload (was 313.6, an estimate), static IR drop 1.33% on VDD and 2.18%
-on VSS (estimates), clock mean arrival at the port registers 374.8 ps at SS.
-These come from the ECO's sign-off run in the run records (ECO of release
-1.1). Other figures in these notes are release 1.0's unless marked.
++39.8 ps at SS (was +43.2), hold +7.1 ps at FF (was +6.8), power 314.0 mW on
+the workload (was 313.6, an estimate), static IR drop 1.31% on VDD and 2.18%
+on VSS (estimates). The clock's mean arrival at the port registers is 382.0 ps
+at SS and 240.8 ps at FF (374.0 and 235.7 ps in release 1.0), because new wires
+run beside the unchanged clock trunks; the hand-off views carry these
+arrivals. These come from the ECO's sign-off run in the run records (Second
+ECO of release 1.1, run 18). Other figures in these notes are release 1.0's unless marked.
 
 Hand-off views
 ==============
@@ -652,8 +654,8 @@ flop.
 
 .. include:: scan_chains.rst
 
-The table is generated from release 1.1's top. The longest chain has 4,943
-flops (4,928 in release 1.0), so a full load takes 4,943 shift cycles,
+The table is generated from release 1.1's top. The longest chain has 4,942
+flops (4,928 in release 1.0), so a full load takes 4,942 shift cycles,
 49.4 us at 10 ns. The ECO inserted each new flop after the nearest core-domain
 flop of a chain. Each flop passes its ``QN`` output to the next flop's
 ``SI``, so the shift data is inverted at every stage. A scan shift through

@@ -7,7 +7,9 @@ sees an output that reached the converter's full scale. It is a functional ECO
 on the routed top of release 1.0: the tile, the SRAMs, the pins, the outline,
 the power grid and the port budgets are unchanged. Release 1.0 stays as it was
 (commit ``603e3c9``), and ``make`` still rebuilds its layouts byte for byte.
-Release 1.1 is commit ``06c62e6`` on main, named in the README.
+Release 1.1 was first cut at commit ``06c62e6``, whose ECO missed two of its
+goals. The second cut carries the ECO of run 18, which meets them, and the
+README names its commit.
 
 Contents
 ========
@@ -22,9 +24,10 @@ Contents
   applies to a copy under ``build/tsc_top_eco1/src/``.
 - The ECO stages (``flow/eco1``): synthesis of the patched copy, the changed
   and new registers' fan-in cones copied into release 1.0's routed top by
-  register name and the dead gates swept, placement of the new cells with every
+  register name, where start logic that an SMT solver proves equal is reused
+  instead, and the dead gates swept, placement of the new cells with every
   other cell fixed, clock and scan hookup, buffering and repair of the new nets,
-  incremental routing, fill, GDS and views.
+  routing of the changed nets with every other wire held, fill, GDS and views.
 - The ECO's sign-off configuration ``signoff/tsc_top_eco1.toml``, with the
   top's locked limits, a ``[frozen]`` table on release 1.0's routed top and
   goals for the change.
@@ -36,47 +39,47 @@ Contents
 Figures
 =======
 
-The ECO's figures come from run 16, its first run and whole sign-off, and run
-17, ``make release`` from a fresh clone at the release commit, repeated them
-with the same layout. In run 17 the tile and release 1.0's top ended SIGNOFF
-PASS under the release bars and the ECO top SIGNOFF FAIL on its two open goals
-alone; every own check passed, and the hand-off, timed alone, gave the
-sign-off's slacks within 0.30 ps. Figures
-that rest on the SRAMs' typical-only model are estimates.
+The ECO's figures come from run 18, its second attempt and whole sign-off,
+in which every check and every goal passed. Run 16, the first attempt, missed
+two goals and is kept in the run records. Figures that rest on the SRAMs'
+typical-only model are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.0 top (run 15)
-     - Release 1.1 top (run 16)
+     - Release 1.1 top (run 18)
    * - setup slack at SS (sign-off)
      - +43.2 ps
-     - +34.2 ps
+     - +39.8 ps
    * - hold slack at FF (sign-off)
      - +6.8 ps
-     - +6.7 ps
+     - +7.1 ps
    * - flat timing, setup at SS and hold at FF
      - +40.3 ps, +6.3 ps
-     - +32.1 ps, +6.4 ps
+     - +37.5 ps, +6.4 ps
    * - cells placed (tiles as macros)
      - 29,863
-     - 30,747
+     - 30,231
+   * - clock mean arrival at the port registers, SS
+     - 374.0 ps
+     - 382.0 ps
    * - power at the workload, TT
      - 313.6 mW (estimate)
-     - 314.4 mW (estimate)
+     - 314.0 mW (estimate)
    * - static IR drop
      - 1.31% VDD, 2.18% VSS (estimate)
-     - 1.33% VDD, 2.18% VSS (estimate)
+     - 1.31% VDD, 2.18% VSS (estimate)
    * - coverage, lines and branches
      - 99.06%, 98.70%
-     - 99.08%, 98.74%
+     - 99.08%, 98.80%
    * - mutants caught, all and control
      - 29 of 30, 19 of 20
      - 29 of 30, 19 of 20
    * - longest scan chain
      - 4,928 flops
-     - 4,943 flops
+     - 4,942 flops
 
 .. list-table:: The ECO against its goals
    :header-rows: 1
@@ -84,29 +87,36 @@ that rest on the SRAMs' typical-only model are estimates.
    * - Figure
      - Goal
      - Run 16
+     - Run 18
    * - cells added
      - at most 1,200
      - 1,351 (missed)
+     - 427
    * - cells removed
      - at most 560
      - 467
+     - 59
    * - start cells resized
+     - 0
      - 0
      - 0
    * - start cells moved
      - 0
      - 0
+     - 0
    * - nets rerouted
      - at most 2,600
      - 6,133 (missed)
+     - 1,315
 
 Open items
 ==========
 
-- Two goals of the ECO are missed and stand in ``signoff/pending``: 1,351
-  cells added against at most 1,200, and 6,133 nets rerouted against at most
-  2,600 (run record, ECO of release 1.1). The ECO's sign-off therefore ends
-  OPEN, and fails under the release bars, while every other check of it passes.
+- The clock reaches the ECO top's sinks about 7 ps later at SS than in
+  release 1.0 (mean at the port registers 382.0 ps against 374.0), since new
+  wires run beside the held clock trunks and add to their load. Every check
+  passes with it, and the hand-off views carry the new arrivals; keeping the
+  tracks beside the trunks free during the route was not tried.
 - The ``clip`` test cannot pin the cycle rules of ``OUT_CLIP`` to one edge. The
   core accepts an access at an edge known only within a window of about 65
   clock cycles, so the test judges reads and clears across that window. A

@@ -191,3 +191,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as runs 15 and 16
      - ``17-release-1.1.rst``
+   * - 18
+     - top (ECO)
+     - release 1.1's second ECO: start logic reused where proved equal, seeds at the registers, hold repair on the ECO's nets, unchanged wires held during the route; every check and goal passed (427 cells added, 59 removed, 1,315 nets rerouted)
+     - +39.8 (sign-off); flat check SS +37.5
+     - 0
+     - +7.1 (sign-off, FF); flat check FF +6.4
+     - 0
+     - 0
+     - 4,406.7
+     - ``18-eco1.rst``

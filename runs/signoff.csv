@@ -34,17 +34,17 @@ tsc_top,wire_length_um,723538
 tsc_top_eco1,bench_latency_cycles,16
 tsc_top_eco1,bench_skew_update_cycles,256
 tsc_top_eco1,bench_vectors_per_cycle,1
-tsc_top_eco1,cell_area_um2,4437.04
+tsc_top_eco1,cell_area_um2,4406.72
 tsc_top_eco1,core_area_um2,83992.6
 tsc_top_eco1,die_area_um2,83992.6
 tsc_top_eco1,die_aspect,2
 tsc_top_eco1,excepted_endpoints,1470
 tsc_top_eco1,exceptions,18
-tsc_top_eco1,hold_slack_ns,0.006694
+tsc_top_eco1,hold_slack_ns,0.007143
 tsc_top_eco1,max_delays_ns,12.2221
 tsc_top_eco1,period_ns,0.7407
-tsc_top_eco1,power_mw,314.369
-tsc_top_eco1,setup_slack_ns,0.034228
-tsc_top_eco1,synth_cells,16741
+tsc_top_eco1,power_mw,314.015
+tsc_top_eco1,setup_slack_ns,0.039835
+tsc_top_eco1,synth_cells,16605
 tsc_top_eco1,timed_endpoints,29316
-tsc_top_eco1,wire_length_um,765348
+tsc_top_eco1,wire_length_um,735505

@@ -16,18 +16,19 @@ The picture (`make picture`) is drawn from the routed top of runs 12 to 15
 tiles, the capture SRAMs (CAP) on the west edge, the snapshot SRAMs (SNAP) on
 the east edge, and the top's cells in the spine and bands coloured by unit.
 
-Release 1.1's changes to this layout are drawn in `runs/16-eco1.png`.
+Release 1.1's changes to this layout are drawn in `runs/18-eco1.png`.
 
 ## Status
 
-**Release 1.1 is commit `06c62e6`.** It adds the register `OUT_CLIP`, one
-sticky full-scale flag per output lane, as a functional ECO on the routed top
-of release 1.0 (`tsc_top_eco1`, patches in `eco/eco1/`). One `make release`
-from a fresh clone at that commit (run 17, 6,796 s) ended SIGNOFF PASS for the
-tile and release 1.0's top under the release bars, and SIGNOFF FAIL for the
-ECO top on its two open goals alone (cells added and nets rerouted, listed in
-`signoff/pending`), with every own check and the hand-off timing check
-passing. Release 1.1's top is therefore not signed off.
+**Release 1.1 is cut a second time** at the commit that carries run 18's ECO
+(the first cut, commit `06c62e6`, missed two of the ECO's goals). It adds the
+register `OUT_CLIP`, one sticky full-scale flag per output lane, as a
+functional ECO on the routed top of release 1.0 (`tsc_top_eco1`, patches in
+`eco/eco1/`). The ECO's whole sign-off (run 18) passes every check and every
+goal: 427 cells added, 59 removed, none moved or resized and 1,315 nets
+rerouted, against at most 1,200, 560, 0, 0 and 2,600. It ended SIGNOFF FAIL
+only on the two pending rows of run 16's misses, which this commit removes.
+The `make release` from a fresh clone at the release commit has not run yet.
 
 **Release 1.0 is commit `603e3c9`, signed off at both levels under the
 release bars** (run 15, `make release` from a fresh clone, 4,107 s). Its RTL,
@@ -39,29 +40,28 @@ items of each release.
 
 The tile and release 1.0's top come from run 15 (`make release` at
 `603e3c9`), whose routed layouts are those of runs 12 to 14 byte for byte.
-Release 1.1's top comes from run 16, the ECO's first run and whole sign-off
-(with the files of commit `ef8268c`), which run 17 repeats at `06c62e6`
-with the same layout and figures. Figures that rest on the
+Release 1.1's top comes from run 18, the ECO's second attempt and whole
+sign-off (with the files of commits `0e6133e` and `0107ef4`). Figures that rest on the
 SRAMs' typical-only model are estimates.
 
 | Target | Required | Tile | Top, release 1.0 | Top, release 1.1 |
 |---|---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 740.7 ps | +56.4 ps | +43.2 ps (tiles by their Liberty); +40.3 ps flat | +34.2 ps; +32.1 ps flat |
-| Hold at FF | >= 0 | +6.4 ps | +6.8 ps; +6.3 ps flat | +6.7 ps; +6.4 ps flat |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 740.7 ps | +56.4 ps | +43.2 ps (tiles by their Liberty); +40.3 ps flat | +39.8 ps; +37.5 ps flat |
+| Hold at FF | >= 0 | +6.4 ps | +6.8 ps; +6.3 ps flat | +7.1 ps; +6.4 ps flat |
 | Latency, input to output port register | at most 20, fixed | 16 cycles | | 16 cycles |
 | Throughput | 1 vector per cycle | 1.000 | | 1.000 |
 | Skew update interval | at most 600 cycles | 256 cycles | | 256 cycles |
 | Die area | at most 3,860 / 84,000 um2 | 3,859.4 um2 | 83,993 um2, aspect 2.000 | unchanged |
-| Utilization (plan's definition) | 62% | 61.2% | 61.1% | 61.5% |
+| Utilization (plan's definition) | 62% | 61.2% | 61.1% | 61.3% |
 | SLVT share | at most 32% | 22.5% | 8.6% | |
-| Power on the workload (TT) | | 13.0 mW | 313.6 mW (estimate) | 314.4 mW (estimate) |
-| Static IR drop | 0.5% tile, 2.5% top | 0.13% | 1.31% VDD, 2.18% VSS (estimate) | 1.33% VDD, 2.18% VSS (estimate) |
+| Power on the workload (TT) | | 13.0 mW | 313.6 mW (estimate) | 314.0 mW (estimate) |
+| Static IR drop | 0.5% tile, 2.5% top | 0.13% | 1.31% VDD, 2.18% VSS (estimate) | 1.31% VDD, 2.18% VSS (estimate) |
 | Router and deck violations | 0 | 0 | 0 | 0 |
-| Testbench coverage | 90% lines and branches | 100% / 100% | 99.06% / 98.70% | 99.08% / 98.74% |
+| Testbench coverage | 90% lines and branches | 100% / 100% | 99.06% / 98.70% | 99.08% / 98.80% |
 | Mutants caught | 85% all, 70% control | 30 of 30, 18 of 18 | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
-| Cells (planned about 18,000 and 27,000) | at most 36,000 / 54,000 synthesized | 12,641 synthesized, 14,204 placed | 16,704 synthesized, 29,863 placed (tiles as macros) | 16,741 synthesized, 30,747 placed |
-| ECO: cells added, removed, moved, resized | goals at most 1,200, 560, 0, 0 | | | 1,351 (missed), 467, 0, 0 |
-| ECO: nets rerouted | goal at most 2,600 | | | 6,133 (missed) |
+| Cells (planned about 18,000 and 27,000) | at most 36,000 / 54,000 synthesized | 12,641 synthesized, 14,204 placed | 16,704 synthesized, 29,863 placed (tiles as macros) | 16,605 synthesized, 30,231 placed |
+| ECO: cells added, removed, moved, resized | goals at most 1,200, 560, 0, 0 | | | 427, 59, 0, 0 |
+| ECO: nets rerouted | goal at most 2,600 | | | 1,315 |
 
 Flat figures come from the project's own check across the hierarchy. The
 worst paths of both levels and what limits their margins are in the run
@@ -78,28 +78,25 @@ Closed:
   bars (run 15), with the scan shift, four-state reset, flat timing, stage
   slack, fanout, floorplan, pass-through and latency checks passing, and the
   SLVT share checked in CI.
-- Release 1.1's ECO on the routed top: every check of its sign-off passes but
-  the goals (run 16), with the frozen pins, pin order, outline and placement
+- Release 1.1's ECO on the routed top: every check and goal of its sign-off
+  passes (run 18), with the frozen pins, pin order, outline and placement
   held, the equivalence with the patched RTL proved, and the scan shift,
   four-state reset, flat timing, fanout, floorplan and latency checks passing
-  on the ECO top.
+  on the ECO top. The netlist edit reuses start logic that an SMT solver
+  proves equal, and the route holds every unchanged wire.
 - Hand-off (`make handoff`): GDS, LEF, netlist, SPEF, Liberty for SS, TT and FF
   and standalone constraints for both modes, of the tile and of release 1.1's
-  top. Timed alone, it gives the sign-off's slacks within 0.30 ps (run 17).
-- `make ci` in a fresh clone with an empty home folder at the release 1.1
-  commit, beside run 17: 34 of 35 steps passed in 1,749 s. The ECO's
-  flow-result check lacked the accepted unconstrained endpoints under the ECO's
-  level name; commit `cc74f05` adds them. At commit `1d2ee15`, alone, all 35
-  steps passed in 1,868 s.
+  top. For the first cut it gave the sign-off's slacks within 0.30 ps when
+  timed alone (run 17); the second cut's hand-off has not been timed yet.
+- `make ci` in a fresh clone with an empty home folder passed all 35 steps at
+  commit `1d2ee15` (1,868 s). It has not run on the second cut's steps yet.
 
 Open:
-- Two goals of the ECO are missed (`signoff/pending`): 1,351 cells added
-  against at most 1,200, since the repair added 440 buffers and delay cells
-  where the plan allowed 250, and 6,133 nets rerouted against at most 2,600,
-  since the router moved about 3,600 untouched neighbours in the crowded east
-  region. So release 1.1's top is not signed off: its sign-off ends OPEN, and
-  fails under the release bars. Two attempts were made at the cell count, one
-  at the nets (run record, ECO of release 1.1).
+- The `make release` of the second cut from a fresh clone has not run yet.
+- The clock reaches release 1.1's sinks about 7 ps later at SS than release
+  1.0's (mean at the port registers 382.0 ps against 374.0), since new wires
+  run beside the held clock trunks. Every check passes with it; keeping those
+  tracks free during the route was not tried.
 - The `clip` test cannot pin the cycle rules of `OUT_CLIP` to one edge. The
   core accepts an access at an edge known only within a window of about 65
   clock cycles, so the test judges reads and clears across that window. A
