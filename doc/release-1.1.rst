@@ -7,9 +7,8 @@ sees an output that reached the converter's full scale. It is a functional ECO
 on the routed top of release 1.0: the tile, the SRAMs, the pins, the outline,
 the power grid and the port budgets are unchanged. Release 1.0 stays as it was
 (commit ``603e3c9``), and ``make`` still rebuilds its layouts byte for byte.
-Release 1.1 was first cut at commit ``06c62e6``, whose ECO missed two of its
-goals. The second cut carries the ECO of run 18, which meets them, and the
-README names its commit.
+Release 1.1 is commit ``2cf6b48``. A first cut at commit ``06c62e6``, whose
+ECO missed two of its goals, is superseded.
 
 Contents
 ========
@@ -40,8 +39,12 @@ Figures
 =======
 
 The ECO's figures come from run 18, its second attempt and whole sign-off,
-in which every check and every goal passed. Run 16, the first attempt, missed
-two goals and is kept in the run records. Figures that rest on the SRAMs'
+in which every check and every goal passed. Run 19, ``make release`` from a
+fresh clone at the release commit, ended SIGNOFF PASS for the tile, release
+1.0's top and the ECO top under the release bars, with the same layouts and
+figures, every own check passing, and the hand-off timed alone within 0.30 ps
+of the sign-off. Run 16, the first attempt, missed two goals and is kept in
+the run records. Figures that rest on the SRAMs'
 typical-only model are estimates.
 
 .. list-table::

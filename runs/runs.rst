@@ -201,3 +201,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - 4,406.7
      - ``18-eco1.rst``
+   * - 19
+     - all
+     - release 1.1, second cut: ``make release`` from a fresh clone at commit ``2cf6b48``: tile, release 1.0's top and the ECO top SIGNOFF PASS under the release bars, DEFs equal to runs 15 and 18; hand-off timed within 0.30 ps; CI 36 of 36 steps beside it
+     - tile +56.4, top +43.2, ECO top +39.8 (sign-off)
+     - 0
+     - tile +6.4, top +6.8, ECO top +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - as runs 15 and 18
+     - ``19-release-1.1.rst``

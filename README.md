@@ -20,20 +20,20 @@ Release 1.1's changes to this layout are drawn in `runs/18-eco1.png`.
 
 ## Status
 
-**Release 1.1 is cut a second time** at the commit that carries run 18's ECO
-(the first cut, commit `06c62e6`, missed two of the ECO's goals). It adds the
-register `OUT_CLIP`, one sticky full-scale flag per output lane, as a
+**Release 1.1 is commit `2cf6b48`, signed off at all three levels under the
+release bars** (run 19, `make release` from a fresh clone, 6,445 s). It adds
+the register `OUT_CLIP`, one sticky full-scale flag per output lane, as a
 functional ECO on the routed top of release 1.0 (`tsc_top_eco1`, patches in
-`eco/eco1/`). The ECO's whole sign-off (run 18) passes every check and every
-goal: 427 cells added, 59 removed, none moved or resized and 1,315 nets
-rerouted, against at most 1,200, 560, 0, 0 and 2,600. It ended SIGNOFF FAIL
-only on the two pending rows of run 16's misses, which this commit removes.
-The `make release` from a fresh clone at the release commit has not run yet.
+`eco/eco1/`). The ECO meets every goal of its sign-off: 427 cells added, 59
+removed, none moved or resized and 1,315 nets rerouted, against at most 1,200,
+560, 0, 0 and 2,600. Its hand-off, timed alone, gives the sign-off's slacks
+within 0.30 ps. The first cut of release 1.1, commit `06c62e6`, missed two of
+those goals (runs 16 and 17) and is superseded.
 
 **Release 1.0 is commit `603e3c9`, signed off at both levels under the
 release bars** (run 15, `make release` from a fresh clone, 4,107 s). Its RTL,
 testbench and layouts are unchanged: `make` still rebuilds its routed DEFs
-byte for byte (run 17). The release notes in `doc/` give the contents, figures and open
+byte for byte (runs 17 and 19). The release notes in `doc/` give the contents, figures and open
 items of each release.
 
 ## Targets and results
@@ -41,7 +41,8 @@ items of each release.
 The tile and release 1.0's top come from run 15 (`make release` at
 `603e3c9`), whose routed layouts are those of runs 12 to 14 byte for byte.
 Release 1.1's top comes from run 18, the ECO's second attempt and whole
-sign-off (with the files of commits `0e6133e` and `0107ef4`). Figures that rest on the
+sign-off (with the files of commits `0e6133e` and `0107ef4`), which run 19 repeats at
+`2cf6b48` with the same layout and figures. Figures that rest on the
 SRAMs' typical-only model are estimates.
 
 | Target | Required | Tile | Top, release 1.0 | Top, release 1.1 |
@@ -84,15 +85,16 @@ Closed:
   four-state reset, flat timing, fanout, floorplan and latency checks passing
   on the ECO top. The netlist edit reuses start logic that an SMT solver
   proves equal, and the route holds every unchanged wire.
+- Release 1.1 signed off under the release bars at all three levels (run 19),
+  with every own check passing and the DEFs of runs 15 and 18 rebuilt byte
+  for byte.
 - Hand-off (`make handoff`): GDS, LEF, netlist, SPEF, Liberty for SS, TT and FF
   and standalone constraints for both modes, of the tile and of release 1.1's
-  top. For the first cut it gave the sign-off's slacks within 0.30 ps when
-  timed alone (run 17); the second cut's hand-off has not been timed yet.
-- `make ci` in a fresh clone with an empty home folder passed all 35 steps at
-  commit `1d2ee15` (1,868 s). It has not run on the second cut's steps yet.
+  top. Timed alone, it gives the sign-off's slacks within 0.30 ps (run 19).
+- `make ci` in a fresh clone with an empty home folder at commit `2cf6b48`,
+  beside run 19: all 36 steps passed in 1,323 s.
 
 Open:
-- The `make release` of the second cut from a fresh clone has not run yet.
 - The clock reaches release 1.1's sinks about 7 ps later at SS than release
   1.0's (mean at the port registers 382.0 ps against 374.0), since new wires
   run beside the held clock trunks. Every check passes with it; keeping those
