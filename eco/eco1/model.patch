@@ -43,7 +43,121 @@
  def passthrough(inputs):
      """dac_in (valid, data) sampled at edge E0 + i -> dac_out after edge E0 + i.
  
-@@ -528,6 +557,39 @@
+@@ -435,6 +464,113 @@
+     print('  neighbours ', neighbour_skews)
+ 
+ 
++# ROUNDING TIES
++# With a lane's coefficients fixed, the fraction of S (bits 52 to 0) is a
++# linear function of the window modulo 2^53. A reduced basis of the windows
++# that leave the fraction alone gives small steps, and the nearest-plane
++# solution for 2^52 gives a window on the exact tie. The lattice reduction
++# comes from sympy, which only these functions need.
++
++FRACTION = 1 << 53
++
++
++def fraction_weights(c1, c2, c3):
++    """Each sample's weight in S modulo 2^53; the centre's 2^57 drops out."""
++    weights = []
++    for i in range(11):
++        window = [0] * 11
++        window[i] = 1
++        weights.append(output_sum(window, c1, c2, c3) % FRACTION)
++    return weights
++
++
++def finest_weight(weights):
++    """The sample whose weight has the fewest trailing zeros, and their count."""
++    lowest = min((w & -w).bit_length() - 1 for w in weights if w)
++    pivot = next(k for k, w in enumerate(weights) if w and (w & -w).bit_length() - 1 == lowest)
++    return pivot, lowest
++
++
++def tie_steps(weights):
++    """A reduced basis of the windows that leave the fraction of S alone."""
++    from sympy import QQ, ZZ
++    from sympy.polys.matrices import DomainMatrix
++    pivot, lowest = finest_weight(weights)
++    modulus = FRACTION >> lowest
++    inverse = pow(weights[pivot] >> lowest, -1, modulus)
++    rows = []
++    for i in range(11):
++        row = [0] * 11
++        if i == pivot:
++            row[i] = modulus
++        else:
++            row[i] = 1
++            row[pivot] = -((weights[i] >> lowest) * inverse % modulus)
++        rows.append(row)
++    matrix = DomainMatrix([[ZZ(v) for v in row] for row in rows], (11, 11), ZZ)
++    # sympy's reduction fails its own size check on some bases; another delta passes
++    for delta in (QQ(3, 4), QQ(99, 100), QQ(2, 3)):
++        try:
++            reduced = matrix.lll(delta=delta).to_Matrix().tolist()
++            break
++        except AssertionError:
++            continue
++    else:
++        raise ValueError('the lattice reduction failed')
++    return sorted(([int(v) for v in row] for row in reduced), key=lambda row: max(map(abs, row)))
++
++
++def tie_window(weights, steps):
++    """A small window whose fraction is exactly 2^52."""
++    from fractions import Fraction
++    from sympy import Matrix
++    pivot, lowest = finest_weight(weights)
++    if lowest > 52:
++        raise ValueError('no window reaches the tie')
++    modulus = FRACTION >> lowest
++    window = [0] * 11
++    window[pivot] = ((1 << 52) >> lowest) * pow(weights[pivot] >> lowest, -1, modulus) % modulus
++
++    columns = Matrix(steps).T
++    rounded = [round(Fraction(int(a.p), int(a.q))) for a in columns.solve(Matrix(window))]
++    window = [int(v) for v in Matrix(window) - columns * Matrix(rounded)]
++    improved = True
++    while improved:
++        improved = False
++        for row in steps:
++            for sign in (1, -1):
++                trial = [v - sign * r for v, r in zip(window, row)]
++                if sum(v * v for v in trial) < sum(v * v for v in window):
++                    window = trial
++                    improved = True
++    return window
++
++
++def print_ties(skews, count):
++    """The testbench table LANE_TIE: per lane a tie window, then count steps."""
++    rows = []
++    for lane, coefs in enumerate(coefficients(skews)):
++        weights = fraction_weights(*coefs)
++        basis = tie_steps(weights)
++        window = tie_window(weights, basis)
++        steps = basis[:count]
++        if output_sum(window, *coefs) % FRACTION != 1 << 52 or max(map(abs, window)) > SAMPLE_MAX:
++            raise ValueError(f'lane {lane}: the tie window misses')
++        if any(output_sum(step, *coefs) % FRACTION for step in steps):
++            raise ValueError(f'lane {lane}: a step moves the fraction')
++        rows.append((f'lane {lane} tie', window))
++        rows += [(None, step) for step in steps]
++    width = max(len(str(v)) for _, row in rows for v in row)
++    print(f"  localparam int LANE_TIE [LANES][{count + 1}][11] = '{{")
++    for n, (note, row) in enumerate(rows):
++        cells = ', '.join(f'{v:{width}d}' for v in row)
++        start = "'{'{" if n % (count + 1) == 0 else "   '{"
++        end = '}},' if n % (count + 1) == count else '},'
++        if n == len(rows) - 1:
++            end = '}}};'
++        print(f'    {start}{cells}{end}' + (f'   // {note}' if note else ''))
++
++
+ # SELF-TEST
+ 
+ def check(condition, message, failures):
+@@ -528,6 +664,39 @@
      differs = all(a != b for a, b in zip(result['outputs'][2 * PERIOD:], plain['outputs'][2 * PERIOD:]))
      check(same and differs, 'an override in period 1 first applies to out_reg period 2', failures)
  
@@ -83,3 +197,24 @@
      # lanes parameter
      inputs = skewed_tones(700, 8, [0] * 8, [(1500, 0.7, 0.1)])
      result = run_top(inputs, 8, [(0, k, 500 * k - 1500) for k in range(8)])
+@@ -573,8 +742,10 @@
+     parser.add_argument('--taps', action='store_true', help='print effective taps and widths')
+     parser.add_argument('--selftest', action='store_true', help='run internal checks')
+     parser.add_argument('--accuracy', action='store_true', help='print the correction accuracy')
++    parser.add_argument('--ties', metavar='SKEWS', help='print rounding tie windows for comma-separated skews')
++    parser.add_argument('--tie-steps', type=int, default=6, help='steps printed per lane with --ties')
+     arguments = parser.parse_args()
+-    if not (arguments.taps or arguments.selftest or arguments.accuracy):
++    if not (arguments.taps or arguments.selftest or arguments.accuracy or arguments.ties):
+         parser.print_help()
+         return 2
+     status = 0
+@@ -582,6 +753,8 @@
+         print_taps()
+     if arguments.accuracy:
+         print_accuracy()
++    if arguments.ties:
++        print_ties([int(v) for v in arguments.ties.split(',')], arguments.tie_steps)
+     if arguments.selftest:
+         status = selftest()
+     return status

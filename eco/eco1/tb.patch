@@ -8,7 +8,7 @@
    localparam logic [11:0] REG_CAP_CTRL    = 12'h020;
    localparam logic [11:0] REG_CAP_ADDR    = 12'h024;
    localparam logic [11:0] REG_CAP_DATA    = 12'h028;
-@@ -31,6 +32,18 @@
+@@ -31,6 +32,139 @@
    localparam int STIM_CONST  = 3;
    localparam int STIM_GOLDEN = 4;
    localparam int STIM_TIES   = 5;
@@ -24,13 +24,136 @@
 +                                        1500, -3400, 2100, -1900, 3000, -2700, 1800, -2300};
 +  // probe outputs of one lane, 40000 and -40000 asking for saturation
 +  localparam longint PROBE_TARGET [8] = '{32751, 32752, 32753, 40000, -32751, -32752, -32753, -40000};
++
++  // ROUNDING TIES ON EVERY LANE
++  // Odd skews of up to a quarter sample keep the low Booth digits of every coefficient busy. Under them
++  // each lane has a window whose output sum S sits exactly on a rounding tie (first row) and six steps
++  // that move S by whole multiples of 2^53 (the other rows). The table is printed by
++  // python3 model/tsc_model.py --ties=SKEWS with the values of LANE_TIE_SKEW.
++  localparam longint LANE_TIE_SKEW [LANES] = '{-14249, 11723, 15241, -15412, -2878, 13931, 15813, 1803,
++                                            -5884, -14130, 15734, 5096, -11398, -1, 7284, -13464};
++  localparam int LANE_TIE [LANES][7][11] = '{
++    '{'{   -8,   -31,   169,  -550,  1673,  -573, -1011,   424,  -138,    20,     2},   // lane 0 tie
++       '{    4,    -1,     3,     4,    -1,     0,    -3,     3,     6,    -9,     1},
++       '{    5,    -9,     9,    -1,     1,     3,     4,     6,     6,     1,     2},
++       '{  -12,    -5,    -2,     5,     6,    -3,     7,    -3,     3,    -5,    -2},
++       '{   -9,   -12,    10,     7,    -4,   -11,    -6,    -8,     3,    -1,    -2},
++       '{   13,     0,   -10,    -2,    -5,    -8,    -2,     4,    -6,    -9,     1},
++       '{   -1,    -4,    -5,    -4,     3,    13,     2,     4,   -10,    -4,   -11}},
++    '{'{   -7,   -29,   156,  -480,  1103,   616, -1831,   593,  -177,    39,    -6},   // lane 1 tie
++       '{   -1,     6,     2,    -5,    -2,    -2,    -1,    -4,    -8,     1,     2},
++       '{   -1,    -3,     4,    -5,    -3,    10,     4,     0,    -7,     3,     2},
++       '{    8,    10,    -5,    -6,    -7,    10,     2,     7,     6,     6,     3},
++       '{    3,     9,    10,    -9,     3,     4,     8,     5,    -1,     0,    -3},
++       '{   -3,     0,    10,     9,     6,     1,     7,    10,   -12,     3,     0},
++       '{  -10,    -2,     7,   -11,    -3,    -2,    -1,    -5,     6,    13,     6}},
++    '{'{   -6,    -2,    55,  -185,   497,   290,  -844,   231,   -73,    12,     0},   // lane 2 tie
++       '{   -2,    -1,     7,     2,    11,     0,     9,     8,    -1,     2,     0},
++       '{   -4,    -3,     0,     8,     4,     8,     0,   -11,     2,   -11,    -1},
++       '{    8,     4,     3,    -5,    -9,     4,    -4,    -1,    12,     3,     2},
++       '{    3,    -9,     9,    -8,     0,    -5,    -3,   -11,     4,   -12,     4},
++       '{   12,     5,    -2,     2,     5,    -9,    -4,    -9,     8,     1,    -5},
++       '{   -1,    -2,    -4,   -12,    -4,     6,     5,    11,     3,     5,   -10}},
++    '{'{    2,     0,    11,   -47,   201,  -120,   -71,    31,   -10,     9,    -6},   // lane 3 tie
++       '{   -1,     0,    -5,     0,     0,    -2,     2,     1,     4,    -3,     4},
++       '{    8,     2,    -6,    -8,    -3,    -4,     3,    -2,    -7,     6,     6},
++       '{    9,     8,     6,     4,    -5,    -4,    -5,     9,    -6,     7,    10},
++       '{    5,     1,     6,    -5,    -4,    -4,    -6,   -11,     9,     5,    -1},
++       '{  -12,     2,     2,     1,     6,     9,     1,    -2,     2,     2,     5},
++       '{   -2,    13,     6,    -7,    -4,     0,    -3,     5,    -2,    -7,     4}},
++    '{'{    5,   -21,    92,  -310,   823,     7,  -828,   304,   -97,    16,    -3},   // lane 4 tie
++       '{    2,    -2,    -5,    -5,    -4,    -3,    -1,     2,    -9,    -4,     1},
++       '{    6,     2,     4,     5,    -1,    -8,     2,     9,    -9,     6,     0},
++       '{   -5,    -5,     3,    -3,     2,     3,     7,     9,    -2,    -5,     3},
++       '{    5,    10,     3,     4,     3,    -7,     1,    -1,     1,    -7,     0},
++       '{    4,     7,     3,     2,    -5,     6,    -4,     1,   -10,     0,     5},
++       '{    4,     3,    -4,     9,     1,     2,    -2,     2,    -1,    -1,   -11}},
++    '{'{   -5,   -27,   143,  -477,  1498,  -500,  -904,   361,  -121,    10,     1},   // lane 5 tie
++       '{    1,     1,    -1,     8,     0,    -6,    -3,    -6,    -4,    -2,     1},
++       '{   -4,     5,     4,     2,    -2,     3,    -5,     4,     8,    -6,     6},
++       '{    9,     9,    -3,    -7,    -6,    -4,    -3,     4,     0,     5,     6},
++       '{    7,   -10,    11,     1,     2,     8,     1,     1,    -3,    -8,     7},
++       '{   -7,     6,    -7,     4,     1,     3,    -2,     3,    -3,   -12,     0},
++       '{    9,    12,    -3,    10,     7,     2,     5,     3,     4,    -5,     6}},
++    '{'{   -4,    26,   -92,   304,  -983,   284,   653,  -222,    72,   -10,     2},   // lane 6 tie
++       '{    9,    -3,     3,    -8,   -10,    -3,    -9,     0,    -6,     5,     3},
++       '{   -9,     1,    -5,     8,     4,    -5,     0,    -9,     8,     7,   -10},
++       '{    2,    -2,    11,    -6,    -2,    -7,     2,   -10,   -11,     3,     6},
++       '{   -6,    10,     6,     0,     5,     5,     2,   -11,    -1,    -3,   -11},
++       '{    0,    11,    -1,   -12,     1,    -5,     7,    -4,     2,    -3,     4},
++       '{   -1,   -11,    -1,    -2,     2,    -5,     2,    -8,    12,    -5,    -9}},
++    '{'{   15,    11,   -80,   257,  -891,   264,   579,  -205,    64,   -14,    -3},   // lane 7 tie
++       '{    0,    -4,     4,    10,    -4,    -3,    -9,    -1,    -1,    -8,     3},
++       '{   11,    -4,    -9,    -2,    -7,    -7,    -4,    11,     2,     3,     0},
++       '{    5,     7,    -6,     6,     1,    -6,     4,    11,     5,    -1,    -2},
++       '{   -8,    -3,    -6,   -11,     1,     8,     4,     7,     3,    -8,    -8},
++       '{    3,   -11,    -3,     3,     3,    -8,     3,    -9,     6,    -4,     7},
++       '{    7,     4,     5,     7,     4,    12,    -3,    -5,    -8,    -6,     3}},
++    '{'{   -4,    -9,    25,   -59,   139,    80,  -238,    67,   -15,     6,     4},   // lane 8 tie
++       '{   -1,    -1,    -1,     4,    -9,    -3,    -7,     0,    -6,    -1,     1},
++       '{  -10,    -8,    -3,    -6,     2,    -9,     1,     4,    -2,     9,     8},
++       '{    1,   -10,     3,    -3,    -2,    11,     3,    -1,     2,     5,    -9},
++       '{   -7,     7,     9,     5,     5,     9,     2,   -11,     3,    -1,     5},
++       '{  -12,     6,   -10,    -4,     0,     7,     2,     2,    11,    -4,     2},
++       '{   -3,   -13,   -11,     1,     0,    -2,    -3,    -3,     8,     4,     1}},
++    '{'{    0,     9,   -53,   157,  -567,   417,    92,   -77,    21,     1,    -8},   // lane 9 tie
++       '{   -3,     5,    -7,    -1,    -1,    -2,     1,    -1,    -5,     0,     5},
++       '{   -6,     7,     4,     0,     2,     1,     2,    -8,     1,   -10,     2},
++       '{   -5,    -1,     4,   -11,    -7,    -5,    -6,    -7,     2,    11,    -9},
++       '{   11,    -1,     2,     8,    -4,    -9,     8,     5,    -4,    -4,    -8},
++       '{   -4,     0,     7,    -4,     1,     7,    -7,     6,   -11,    -2,    -6},
++       '{   -6,     3,    -2,    -4,     0,     3,    -7,     5,    10,   -12,    -3}},
++    '{'{    1,     8,    26,   -76,   109,   397,  -562,   149,   -55,    11,     2},   // lane 10 tie
++       '{   -8,     1,     6,     4,     3,     4,     3,    -2,    -6,    -1,     6},
++       '{    0,    -9,    -9,     2,     3,     0,     1,     5,     2,    -8,     5},
++       '{    4,    -9,    -2,    -8,    -1,    -2,    -4,   -10,     7,    -5,    10},
++       '{   -4,     2,    -5,    -7,    12,    -3,     0,    -3,    -3,   -11,     6},
++       '{    1,     7,    -9,    12,     3,     7,     2,    -6,    -3,     2,     1},
++       '{   -2,     6,    12,     3,    -7,    -2,    -2,     5,    10,     0,     2}},
++    '{'{   -3,     8,   -14,    31,   -99,     7,    92,   -26,    15,     0,     2},   // lane 11 tie
++       '{   -5,    -4,     1,    -5,     4,     0,     7,     2,    -3,    -6,     0},
++       '{    6,     6,     8,    -5,    -8,     5,    -4,     8,    -1,     1,     3},
++       '{   -7,    -8,    -5,    -7,    -2,     3,    -1,     0,     7,     5,    -2},
++       '{   -3,    -2,     6,     6,    -3,    -3,    -3,     7,     9,     2,     2},
++       '{    4,    -6,     9,     0,     2,    -3,     5,     2,    -9,     5,     2},
++       '{    8,     0,    -3,     0,     3,    -4,     5,     7,     5,     1,     9}},
++    '{'{   -9,   -11,    45,  -157,   522,  -216,  -273,   109,   -35,    -1,     1},   // lane 12 tie
++       '{   -7,     9,     0,    -9,    -2,     4,    -4,    -3,     4,    -6,     3},
++       '{   -1,    -5,     9,     6,    -1,    -6,    -4,   -10,     9,     0,    -3},
++       '{    4,     2,     3,    -4,    -7,    -1,   -11,    -2,     4,     7,    -2},
++       '{    2,    -2,    -1,    -9,     1,     2,     2,    -6,     5,   -11,    -3},
++       '{   -6,    -3,    10,    -1,     4,    12,    -1,    -5,    -2,     5,    -4},
++       '{   -1,     9,   -13,    -3,     6,     2,     9,     2,     7,     2,    -6}},
++    '{'{   -3,   -19,   128,  -411,  1073,   365, -1488,   488,  -138,    26,     6},   // lane 13 tie
++       '{    1,    -1,    -2,    -7,     3,     5,     6,     2,    -4,   -10,     4},
++       '{    1,     5,     8,    -2,    -8,    10,    -3,    -3,    -1,    -2,    -8},
++       '{   11,    -5,    -1,    -5,    -1,    -2,     1,     1,    -5,     2,     1},
++       '{    4,     4,     6,     1,    -3,   -11,    -4,     2,    -1,    -4,    -3},
++       '{   10,    11,    -5,     8,     5,    -2,     2,     6,     2,    -2,     4},
++       '{    4,     3,    -3,    -3,     9,    -4,    10,    11,    -3,     9,    -4}},
++    '{'{    4,    -6,    11,   -40,    84,   112,  -226,    52,   -12,    -3,     4},   // lane 14 tie
++       '{    3,    -3,    -5,    -1,    -5,    -2,    -2,     4,     0,    -2,    -2},
++       '{    5,     7,     2,    -9,     5,     0,     3,     0,     5,    -6,    -8},
++       '{  -10,    -2,    -7,    -4,     9,   -10,    -2,    -3,    -3,     3,    -7},
++       '{   -6,     6,     0,    -6,     7,    -2,     6,    11,    -5,    -3,     5},
++       '{    2,     8,   -12,     5,     7,     0,     2,     4,     3,    -1,    -7},
++       '{    2,    -5,    -9,    -1,     5,     7,     2,   -13,    -2,     4,     0}},
++    '{'{   11,     5,    -3,    36,  -103,    -2,    99,   -32,     9,    -9,     9},   // lane 15 tie
++       '{   -2,     4,    -2,     0,     1,    -3,    -1,    -4,     5,     2,     2},
++       '{   -5,     0,    -6,     4,     6,    -9,     5,     0,   -10,     1,    -7},
++       '{   -1,     9,   -11,   -10,    -4,     4,     0,     4,    -8,    -2,     3},
++       '{   -5,    -5,   -12,     2,    -7,     1,   -10,    -3,     5,     1,    -6},
++       '{    1,     0,     6,    13,    -8,    -2,   -10,     6,     5,     1,     0},
++       '{  -12,    13,    -4,     2,     6,     5,     7,     6,    -5,    -7,     0}}};
  
    // Booth digit cases of c1, c2 and c3 (+2 and -2 in every digit) that the coefficients can take. Of the
    // 84 per lane, 8 never occur: digit 0 has no +2, c2 is never 2 mod 4, and the top digits of c2 and c3
-@@ -264,6 +277,27 @@
+@@ -263,6 +397,28 @@
+   int          tie_vectors;                    // rounding tie windows offered
    int          tie_exact [2];                  // of them exact ties, by quotient parity
    int          tie_near;
- 
++  int          lane_ties [LANES][2];           // exact ties offered per lane, by quotient parity
++
 +  // planned vectors by edge, and the traffic between them
 +  bit                  plan_on [HIST];
 +  bit                  plan_valid [HIST];
@@ -51,11 +174,10 @@
 +  int                  clip_clears_met;        // clears with a set at every edge of their window
 +  int                  clip_clears_split;      // clears with a last set inside their window
 +  int                  clip_apb_sets;          // edges with a set while the APB side is in reset
-+
+ 
    // golden stream
    logic [12*LANES:0]   golden_in [3000];
-   logic [16*LANES:0]   golden_out [3000];
-@@ -661,9 +695,130 @@
+@@ -661,9 +817,130 @@
      capture_edge();
    endfunction
  
@@ -186,7 +308,7 @@
      if (rst_edge) begin
        if (!in_reset) begin
          in_reset = 1;
-@@ -671,6 +826,7 @@
+@@ -671,6 +948,7 @@
          reset_from_ns[reset_count % 8] = (reset_count == 0) ? 0.0 : $realtime;
          reset_to_ns[reset_count % 8] = 1.0e30;
          reset_count = reset_count + 1;
@@ -194,7 +316,7 @@
        end
        hist_valid[slot] = 0;
        hist_data[slot] = '0;
-@@ -735,6 +891,9 @@
+@@ -735,6 +1013,9 @@
      end
      if (ddc_valid !== exp_valid)
        fail($sformatf("ddc_valid is %b, expected %b", ddc_valid, exp_valid));
@@ -204,7 +326,7 @@
      if (exp_data_known && ddc_data !== exp_data) begin
        for (int k = 0; k < LANES; k++)
          if (ddc_data[16*k +: 16] !== exp_data[16*k +: 16])
-@@ -847,6 +1006,40 @@
+@@ -847,6 +1128,40 @@
      return vector;
    endfunction
  
@@ -245,7 +367,7 @@
    function automatic bit in_gap(int c);
      for (int g = 0; g < gap_count; g++)
        if (c >= gap_from[g] && c <= gap_to[g])
-@@ -883,6 +1076,22 @@
+@@ -883,6 +1198,22 @@
          adc_valid = 1;
          adc_data = tie_vector();
        end
@@ -268,7 +390,7 @@
        STIM_GOLDEN: begin
          // the golden stream starts at E0, which the bench knows in advance
          int index;
-@@ -949,8 +1158,8 @@
+@@ -949,8 +1280,8 @@
      word = {addr[11:2], 2'b00};
      if (word == REG_ID || word == REG_SCRATCH || word == REG_STATUS)
        return KIND_APB;
@@ -279,7 +401,7 @@
        return KIND_CORE;
      if (word >= REG_SKEW && word < REG_SKEW + 12'(4 * LANES))
        return KIND_CORE;
-@@ -1085,6 +1294,8 @@
+@@ -1085,6 +1416,8 @@
        if (last_ok_unsure)
          mask[16] = 0;
      end
@@ -288,7 +410,7 @@
      else if (word == REG_CAP_ADDR)
        value = {21'b0, cap_word, cap_vector};
      else if (is_skew(word))
-@@ -1197,6 +1408,8 @@
+@@ -1197,6 +1530,8 @@
      end
      else if (is_skew(word))
        skew[(word - REG_SKEW) / 4] = longint'($signed(data[15:0]));
@@ -297,7 +419,7 @@
      else if (word == REG_CAP_CTRL && data[0]) begin
        if (capture_surely_busy(first, last))
          arms_ignored = arms_ignored + 1;
-@@ -1231,6 +1444,8 @@
+@@ -1231,6 +1566,8 @@
      apb_xfer(write, addr, wdata);
      rdata = x_rdata;
      if (x_abandoned) begin
@@ -306,7 +428,7 @@
        if (kind == KIND_CORE) begin
          last_core_end_ns = $realtime;
          apb_reset_since_core = 1;
-@@ -1285,6 +1500,8 @@
+@@ -1285,6 +1622,8 @@
        check_cap_ctrl(x_rdata);
      else if (word == REG_CAP_DATA)
        check_cap_data(x_rdata);
@@ -315,7 +437,7 @@
      else begin
        model_read(addr, post_value, post_mask);
        mask = pre_mask & post_mask;
-@@ -1360,6 +1577,8 @@
+@@ -1360,6 +1699,8 @@
            fail($sformatf("%s of %h during core reset completes without pslverr", write ? "write" : "read", addr));
          if (cut) begin
            // acknowledged before the reset: a write was carried out and then cleared
@@ -324,7 +446,7 @@
            if (!write && word != REG_CAP_DATA && word != REG_CAP_CTRL && (x_rdata & pre_mask) !== (pre_value & pre_mask))
              fail($sformatf("read of %h cut by a core reset returns %h, expected %h", addr, x_rdata, pre_value));
          end
-@@ -1407,6 +1626,13 @@
+@@ -1407,6 +1748,13 @@
      #1;
    endtask
  
@@ -338,7 +460,7 @@
    task automatic wait_ns(real delay);
      #(delay);
      @(posedge pclk);
-@@ -1522,6 +1748,7 @@
+@@ -1522,6 +1870,7 @@
      rd(REG_CTRL);
      rd(REG_STEP);
      rd(REG_LOOP_STATUS);
@@ -346,7 +468,55 @@
      rd(REG_CAP_ADDR);
      rd(REG_STATUS);
    endtask
-@@ -2074,11 +2301,12 @@
+@@ -1914,6 +2263,7 @@
+ 
+   task automatic run_clipped();
+     int on_period;
++    int tone_period;
+     watchdog_ns = 5000.0;
+     stim_mode = STIM_CONST;
+     const_sample = 12'h800;
+@@ -1926,28 +2276,30 @@
+     wr_safe(REG_CTRL, 1);
+     on_period = (x_t1 - e0_cyc) / 256;
+ 
+-    // bank on_period + 1 holds negative full scale only; read its correlations after the update
++    // Bank on_period + 1 and the ones after it hold negative full scale only, so every CORR[K] reads
++    // 255 x 32768 after the update. Reading all of them takes about five periods.
+     wait_j(256 * (on_period + 3) + 80);
+-    rd(corr_addr(0));
+-    rd(corr_addr(7));
+-    rd(corr_addr(15));
++    for (int k = 0; k < LANES; k++)
++      rd(corr_addr(k));
+     rd(REG_LOOP_STATUS);
+-    if (corr[0] != 255 * 32768)
+-      $display("clipped: CORR[0] is %0d", corr[0]);
++    for (int k = 0; k < LANES; k++)
++      if (corr[k] != 255 * 32768)
++        $display("clipped: CORR[%0d] is %0d", k, corr[k]);
+ 
+     // then a full-scale tone with STEP = 0 drives the skews into saturation
+-    stim_from_cyc = e0_cyc + 256 * (on_period + 3);
++    tone_period = jnow() / 256;
++    stim_from_cyc = e0_cyc + 256 * tone_period;
+     stim_mode = STIM_TONE;
+     tone_amp[0] = 1300.0;
+     tone_amp[1] = 700.0;
+     tone_amp[2] = 47.0;
+     wr_safe(REG_STEP, 0);
+-    wait_j(256 * (on_period + 7) + 80);
++    wait_j(256 * (tone_period + 3) + 80);
+     for (int k = 0; k < 4; k++)
+       rd(skew_addr(k));
+     rd(REG_LOOP_STATUS);
+     $display("clipped: skews %0d %0d %0d %0d, CORR[0] %0d", skew[0], skew[1], skew[2], skew[3], corr[0]);
+-    wait_j(256 * (on_period + 8) + 20);
++    wait_j(256 * (tone_period + 4) + 20);
+   endtask
+ 
+   task automatic run_gates();
+@@ -2074,11 +2426,12 @@
      wr(REG_SCRATCH | 12'h003, 32'hDEAD_BEEF);
      rd(REG_SCRATCH | 12'h002);
      rd(REG_SCRATCH);
@@ -360,7 +530,7 @@
      rd(12'h02C);
      wr(12'h02C, 32'h1);
      rd(12'h030);
-@@ -2383,6 +2611,297 @@
+@@ -2383,6 +2736,386 @@
        fail("override: too few exact rounding ties");
    endtask
  
@@ -406,6 +576,69 @@
 +    return row;
 +  endfunction
 +
++  // A window on a rounding tie for one lane under LANE_TIE_SKEW. Random multiples of the steps vary the
++  // data and the quotient, and a negated window sits on a tie of the other parity.
++  function automatic logic [131:0] lane_tie_window(int lane);
++    int window [11];
++    logic [131:0] samples;
++    logic signed [127:0] sum;
++    logic signed [127:0] quotient;
++    for (int i = 0; i < 11; i++)
++      window[i] = LANE_TIE[lane][0][i];
++    /* verilator unroll_disable */
++    for (int pass = 0; pass < 2; pass++)
++      /* verilator unroll_disable */
++      for (int j = 1; j < 7; j++) begin
++        int weight;
++        int trial [11];
++        bit fits;
++        weight = int'($urandom_range(240)) - 120;
++        fits = 1;
++        for (int i = 0; i < 11; i++) begin
++          trial[i] = window[i] + weight * LANE_TIE[lane][j][i];
++          if (trial[i] < -2047 || trial[i] > 2047)
++            fits = 0;
++        end
++        if (fits)
++          window = trial;
++      end
++    if ($urandom_range(1) == 1)
++      for (int i = 0; i < 11; i++)
++        window[i] = -window[i];
++
++    for (int i = 0; i < 11; i++)
++      samples[12*i +: 12] = 12'(window[i]);
++    sum = tile_sum(samples, act_c1[lane], act_c2[lane], act_c3[lane]);
++    if (sum[52:0] != 53'h10_0000_0000_0000)
++      fail($sformatf("bench: the tie window of lane %0d misses the tie", lane));
++    quotient = sum >>> 53;
++    if (quotient >= -32768 && quotient < 32767)
++      lane_ties[lane][quotient[0]] = lane_ties[lane][quotient[0]] + 1;
++    return samples;
++  endfunction
++
++  // Vectors from first on whose samples are tie windows laid end to end. Every eleventh sample is the
++  // centre of a window for its own lane, so the centres step through the lanes by 11.
++  function automatic void plan_ties(int first, int count);
++    int stream [$];
++    for (int n = 0; n < count; n++) begin
++      logic [12*LANES-1:0] vector;
++      while (stream.size() < LANES) begin
++        int position;
++        logic [131:0] window;
++        position = LANES * n + stream.size();
++        window = '0;
++        if (position + 11 <= LANES * count)
++          window = lane_tie_window((position + 5) % LANES);
++        for (int i = 0; i < 11; i++)
++          stream.push_back(int'($signed(window[12*i +: 12])));
++      end
++      for (int k = 0; k < LANES; k++)
++        vector[12*k +: 12] = 12'(stream.pop_front());
++      plan(first + n, 1, vector);
++    end
++  endfunction
++
 +  // TEST OF THE FULL-SCALE FLAGS
 +
 +  // a stream from first to last with lane K at full scale from vector rise + K to vector fall + K, else
@@ -433,6 +666,7 @@
 +    int base;
 +    int start;
 +    int apb_sets;
++    int fewest;
 +    watchdog_ns = 25000.0;
 +    stim_mode = STIM_PLAN;
 +    plan_lead = 2;
@@ -558,6 +792,31 @@
 +      wr(REG_OUT_CLIP, 32'hFFFF_FFFF);
 +    end
 +
++    // ROUNDING TIES ON EVERY LANE
++    // Exact ties of both quotient parities in every tile. There an error of any size in the products,
++    // the carry-save tree or the sticky bits changes the rounding of one parity. The tie windows start
++    // once the tie skews are in use.
++    for (int k = 0; k < LANES; k++)
++      wr_safe(skew_addr(k), 32'(LANE_TIE_SKEW[k]));
++    wait_j(256 * ((x_t1 - e0_cyc) / 256 + 2) + 4);
++    for (int k = 0; k < LANES; k++)
++      if (act_zero || act_c1[k] != LANE_TIE_SKEW[k] || nxt_c1[k] != LANE_TIE_SKEW[k])
++        fail("bench schedule: the tie skews are not in use");
++    for (int round = 0; round < 2; round++) begin
++      base = cyc + 4;
++      plan_ties(base, 512);
++      wait_edge(base + 512 + 20);
++    end
++    fewest = 1 << 30;
++    for (int k = 0; k < LANES; k++)
++      for (int parity = 0; parity < 2; parity++)
++        if (lane_ties[k][parity] < fewest)
++          fewest = lane_ties[k][parity];
++    $display("clip: at least %0d exact rounding ties of each quotient parity on every lane", fewest);
++    if (fewest < 8)
++      fail("clip: too few exact rounding ties on some lane");
++    wr(REG_OUT_CLIP, 32'hFFFF_FFFF);
++
 +    // random traffic near full scale
 +    fill_lanes = '1;
 +    fill_percent = 30;
@@ -658,10 +917,12 @@
    // MAIN
  
    initial begin
-@@ -2503,6 +3022,29 @@
+@@ -2503,6 +3236,31 @@
      tie_vectors = 0;
      tie_exact = '{0, 0};
      tie_near = 0;
++    for (int k = 0; k < LANES; k++)
++      lane_ties[k] = '{0, 0};
 +    plan_lead = 0;
 +    fill_percent = 0;
 +    fill_lanes = '0;
@@ -688,7 +949,7 @@
      booth_on = 0;
      booth_count = 0;
      for (int k = 0; k < LANES; k++)
-@@ -2560,8 +3102,12 @@
+@@ -2560,8 +3318,12 @@
        "gates":      run_gates();
        "capture":    run_capture();
        "override":   run_override();

@@ -105,13 +105,19 @@ Open:
   set one edge early, a read that returns the value after its edge, or a
   clear that wins over a set at the same edge would pass it (found by
   altering the testbench's own model: 14 of 17 changes were caught).
-- The mutants bars hold only for the sign-off's default draw. Draws with
-  seeds 2 and 3 leave 7 and 8 survivors of 30 (76.7% and 73.3%, under the
-  85% bar) in release 1.0's configuration and in the ECO's alike, mostly in
-  the tiles' multiplier rows, carry-save trees and rounding sticky bits, with
-  a few in the loop and the APB handshake (`u_apb.req_wdata` loading at every
-  setup, `u_core_regs.ack` held high). The testbench needs better tests for
-  them; none has been written yet.
+- Mutant draws other than the sign-off's default. With seeds 2 and 3,
+  release 1.1's testbench at release commit `2cf6b48` left 7 and 8 survivors
+  of 30 (76.7% and 73.3%, under the 85% bar), as release 1.0's does. After
+  release 1.1, the ECO's testbench patch drives rounding ties on every lane
+  under a second set of skews (test `clip`) and reads back every `CORR`
+  register (test `clipped`): the same draws then catch 28 and 26 of 30
+  (93.3% and 86.7%), and the default draw stays at 29 of 30 and 19 of 20.
+  Of the six survivors left, two Booth-digit mutants are equivalent by
+  arithmetic, one is the correlator gate held open (proved invisible in
+  `tests/formal` as the same fault), and three (the coefficient window opening
+  at phase 1, `u_apb.req_wdata` loading at every edge, the correlator gate
+  without `rst | loop_en`) are argued invisible at the ports without a proof.
+  Release 1.0's testbench is locked and keeps its 73 to 77% on these draws.
 - The sign-off command counts two top mutants as survivors (the correlator's
   clock gate enable held at 1, the coefficient window held at 1), in both
   releases. Neither shows at a port of the top, so no test of the testbench can
