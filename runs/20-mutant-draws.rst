@@ -32,7 +32,8 @@ The new checks:
 
 - ``clip`` writes a second set of 16 odd skews of up to a quarter sample and streams 2 x 512 vectors of
   11-sample windows whose output sums sit exactly on a rounding tie of their own lane, from a table that
-  ``python3 model/tsc_model.py --ties=SKEWS`` prints (the patched model). At a tie, an error in a product
+  ``python3 model/tsc_model.py --ties=SKEWS`` prints (the patched model, which needs sympy for it; CI does
+  not run it). At a tie, an error in a product
   row, the carry-save tree or a sticky bit changes the rounding for one parity. Each lane gets at least 8
   ties of each parity (39 at least in the run). Before, only lane 8 had tie windows.
 - ``clipped`` reads all 16 ``CORR`` registers while the banks hold negative full scale (255 x 32768 each),
