@@ -7,29 +7,24 @@ CI_DIR = $(BUILD)/ci
 CI_STATUS = $(CI_DIR)/status
 CI_LEVELS = tsc_tile tsc_top
 CI_THREADS = 4
-CI_ROUTE_THREADS = 8
 SIGNOFF ?= signoff
 SIGNOFF_JOBS = 4
 PENDING = signoff/pending
 # The tile is tested where it stands in the top's testbench, so its mutants are drawn in the top's run.
 tsc_tile_CI_BENCH_CHECKS = lock,design,bench
-tsc_top_CI_BENCH_CHECKS = lock,design,bench,mutants
+tsc_top_CI_BENCH_CHECKS = lock,design,bench,coverage,mutants
 tsc_tile_CI_BENCH_JOBS = 2
 tsc_top_CI_BENCH_JOBS = 5
-tsc_top_eco1_CI_BENCH_JOBS = 4
 
 CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-fanout-,$(CI_LEVELS)) \
   $(addprefix check-final-,$(CI_LEVELS))
 
 # The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
-# Release 1.1's ECO adds its patch and synthesis, its stages on the routed top, their results, its
-# equivalence and its testbench run, and a test of the proof by which the netlist edit reuses start logic.
-CI_ECO_STEPS = eco-reuse eco1-flow results-tsc_top_eco1 equiv-tsc_top_eco1 bench-eco1
 
 CI_STEPS = model filters fault-tests formal unit-tile flow $(addprefix equiv-,$(CI_LEVELS)) \
   $(addprefix early-,$(CI_LEVELS)) $(addprefix floorplan-,$(CI_LEVELS)) $(addprefix vt-,$(CI_LEVELS)) \
   $(addprefix results-,$(CI_LEVELS)) $(addprefix gates-scan-,$(CI_LEVELS)) $(addprefix gates-reset-,$(CI_LEVELS)) \
-  gates-faults $(CI_LAYOUT_CHECKS) bench check-latency $(CI_ECO_STEPS)
+  gates-faults $(CI_LAYOUT_CHECKS) bench check-latency
 
 # ORDER
 # The testbench needs only the RTL and the top's bump list, which the tile's layout and the top's grid give, so
@@ -37,11 +32,10 @@ CI_STEPS = model filters fault-tests formal unit-tile flow $(addprefix equiv-,$(
 # testbench seven.
 CI_JOBS = 5
 CI_FIRST = supplies
-CI_AFTER_FLOW = $(filter-out model filters fault-tests formal unit-tile flow bench check-latency $(CI_ECO_STEPS),$(CI_STEPS))
-$(CI_STATUS)/flow $(CI_STATUS)/bench $(CI_STATUS)/bench-eco1: $(CI_STATUS)/supplies
-$(addprefix $(CI_STATUS)/,$(CI_AFTER_FLOW) eco1-flow): $(CI_STATUS)/flow
+CI_AFTER_FLOW = $(filter-out model filters fault-tests formal unit-tile flow bench check-latency,$(CI_STEPS))
+$(CI_STATUS)/flow $(CI_STATUS)/bench: $(CI_STATUS)/supplies
+$(addprefix $(CI_STATUS)/,$(CI_AFTER_FLOW)): $(CI_STATUS)/flow
 $(CI_STATUS)/check-latency: $(CI_STATUS)/bench
-$(CI_STATUS)/results-tsc_top_eco1 $(CI_STATUS)/equiv-tsc_top_eco1: $(CI_STATUS)/eco1-flow
 
 .PHONY: ci ci-steps $(addprefix ci-,$(CI_FIRST) $(CI_STEPS))
 ci:
@@ -157,31 +151,11 @@ ci-bench:
 
 # FLOW
 ci-supplies:
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) \
 	  $(BUILD)/tsc_top/reports/power_sources.toml
 
 ci-flow:
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) $(CI_LEVELS)
-
-# ECO
-# The ECO's stages, from the patch on, without its views and stream. Its testbench needs only the patched copy.
-ci-eco1-flow:
-	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) ROUTE_THREADS=$(CI_ROUTE_THREADS) \
-	  $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).odb $(BUILD)/tsc_top_eco1/reports/$(tsc_top_eco1_LAST).rpt
-
-ci-eco-reuse:
-	python3 tests/eco/test_cone_reuse.py
-
-ci-results-tsc_top_eco1:
-	python3 signoff/checks/check_flow.py --pending $(PENDING) tsc_top_eco1 $(BUILD)/tsc_top_eco1 \
-	  $(tsc_top_eco1_STAGES)
-
-ci-equiv-tsc_top_eco1: tsc_top_eco1-equiv
-
-ci-bench-eco1:
-	$(MAKE) --no-print-directory eco1-src
-	$(SIGNOFF) run signoff/tsc_top_eco1.toml --only lock,design,bench -j $(tsc_top_eco1_CI_BENCH_JOBS) \
-	  --out $(BUILD)/signoff/ci_tsc_top_eco1_bench
+	$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(CI_LEVELS)
 
 # LEVELS
 define ci_level_rules
@@ -217,7 +191,6 @@ $(1)-equiv: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/synth.v
 endef
 
 $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(call equiv_rules,$(level))))
-$(eval $(call equiv_rules,tsc_top_eco1))
 
 # SIGN-OFF
 # make signoff builds every level to GDS from whatever build/ holds (from nothing in a fresh checkout), runs
@@ -226,9 +199,7 @@ $(eval $(call equiv_rules,tsc_top_eco1))
 # and every step runs even when one before fails. Run 10 took the tile at four jobs and the top at six.
 SIGNOFF_FULL_JOBS = 4
 SIGNOFF_RUN_FLAGS = --record
-ECO1_OWN_CHECKS = gates-scan-tsc_top_eco1 gates-reset-tsc_top_eco1 check-flat-tsc_top_eco1 check-fanout-tsc_top_eco1 \
-  check-final-tsc_top_eco1
-SIGNOFF_OWN_CHECKS = $(GATES_TARGETS) $(CI_LAYOUT_CHECKS) $(if $(filter tsc_top_eco1,$(LEVELS)),$(ECO1_OWN_CHECKS))
+SIGNOFF_OWN_CHECKS = $(GATES_TARGETS) $(CI_LAYOUT_CHECKS)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)
@@ -243,8 +214,6 @@ signoff:
 	  tail -n 1 $(BUILD)/signoff/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory check-latency || status=1; \
-	$(if $(filter tsc_top_eco1,$(LEVELS)),$(MAKE) --no-print-directory check-latency \
-	  LATENCY_LOG='$(BUILD)/signoff/tsc_top_eco1/bench/run.test=workload.log' || status=1;) \
 	exit $$status
 
 # RELEASE

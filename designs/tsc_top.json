@@ -75,7 +75,8 @@
       "+test=clipped",
       "+test=gates",
       "+test=capture",
-      "+test=override"
+      "+test=override",
+      "+test=clip"
     ]
   },
   "spec": "doc/specification.rst",

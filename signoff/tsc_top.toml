@@ -85,3 +85,29 @@ scheme = "static"
 from = ["scan_in"]
 to = ["g_lane[*].u_tile.scan_in"]
 reason = "in the functional mode scan_en is 0, so the tiles' scan multiplexers pass the functional data; the scan inputs only shift in mode shift"
+
+# RELEASE 1.2 GOALS
+# Set before the respin's first layout run, from release 1.1's top (run 18). Cell area: release 1.1's 4,406.7
+# um2 less about 90 um2 of scan-link hold cells, with little to spare. Power: no worse than release 1.1 on the
+# workload. Setup at SS: at most 5 ps below release 1.1's +39.8 ps. Hold at FF: the flow's 6 ps margin, with
+# the last hold repair on the routed and extracted database. The hold-cell counts, which this command does not
+# give, are bounded by the project's own count (make signoff).
+[[goal]]
+figure = "cell_area_um2"
+max = 4330
+
+[[goal]]
+figure = "power_mw"
+max = 314.0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.0348
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.006
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.006

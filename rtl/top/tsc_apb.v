@@ -53,7 +53,7 @@ wire       sel_id      = word == 10'd0;
 wire       sel_scratch = word == 10'd1;
 wire       sel_status  = word == 10'd2;
 wire       sel_apb     = sel_id || sel_scratch || sel_status;
-wire       sel_fixed   = word == 10'd4 || word == 10'd5 || word == 10'd6 || word == 10'd8 || word == 10'd9 || word == 10'd10;
+wire       sel_fixed   = word >= 10'd4 && word <= 10'd10;
 wire       sel_skew    = word[9:4] == 6'd1 && {1'b0, word[3:0]} < CHANNELS;
 wire       sel_corr    = word[9:4] == 6'd2 && {1'b0, word[3:0]} < CHANNELS;
 wire       sel_core    = sel_fixed || sel_skew || sel_corr;

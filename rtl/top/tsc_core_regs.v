@@ -28,13 +28,15 @@ module tsc_core_regs #(
     input                   cap_done,
     input  [10:0]           cap_addr,
     input                   cap_read_valid,
-    input  [31:0]           cap_read_data
+    input  [31:0]           cap_read_data,
+    input  [LANES-1:0]      clip_hit
 );
 
 localparam [4:0] CHANNELS         = LANES;
 localparam [5:0] ADDR_CTRL        = 6'd4;
 localparam [5:0] ADDR_STEP        = 6'd5;
 localparam [5:0] ADDR_LOOP_STATUS = 6'd6;
+localparam [5:0] ADDR_OUT_CLIP    = 6'd7;
 localparam [5:0] ADDR_CAP_CTRL    = 6'd8;
 localparam [5:0] ADDR_CAP_ADDR    = 6'd9;
 localparam [5:0] ADDR_CAP_DATA    = 6'd10;
@@ -110,6 +112,18 @@ end
 assign cap_addr_wr = write && req_addr == ADDR_CAP_ADDR;
 assign cap_addr_wdata = req_wdata[10:0];
 
+// A hit in the cycle of a clear keeps its bit set.
+reg [LANES-1:0] out_clip;
+
+wire [LANES-1:0] clip_clear = (write && req_addr == ADDR_OUT_CLIP) ? req_wdata[LANES-1:0] : {LANES{1'b0}};
+
+always @(posedge clk) begin
+    if (rst)
+        out_clip <= {LANES{1'b0}};
+    else
+        out_clip <= (out_clip & ~clip_clear) | clip_hit;
+end
+
 assign skew_wr = write && sel_skew && index_ok;
 assign skew_wr_index = index;
 assign skew_wr_data = req_wdata[15:0];
@@ -162,15 +176,22 @@ end
 wire answer_now = accept && !read_start;
 wire answer_capture = cap_read_valid;
 
+// Release 1.0's next read data stays one kept word, so that the ECO reuses its routed read
+// multiplexer. A read of OUT_CLIP gets zero there, and the flags are merged after it.
+(* keep *) wire [31:0] ack_rdata_base = answer_now ? ((read && !read_capture) ? read_value : 32'd0) :
+                                       answer_capture ? cap_read_data : ack_rdata;
+wire [31:0] ack_rdata_clip = (read && req_addr == ADDR_OUT_CLIP) ? {{(32-LANES){1'b0}}, out_clip} : 32'd0;
+
 always @(posedge clk) begin
-    if (answer_now) begin
-        ack_rdata <= (read && !read_capture) ? read_value : 32'd0;
+    if (answer_now || answer_capture)
+        ack_rdata <= ack_rdata_base | ack_rdata_clip;
+end
+
+always @(posedge clk) begin
+    if (answer_now)
         ack_error <= read_capture && cap_busy;
-    end
-    else if (answer_capture) begin
-        ack_rdata <= cap_read_data;
+    else if (answer_capture)
         ack_error <= 1'b0;
-    end
 end
 
 always @(posedge clk) begin

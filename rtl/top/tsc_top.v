@@ -163,6 +163,24 @@ end
 assign ddc_data = out_reg_data;
 assign ddc_valid = out_reg_valid;
 
+// FULL-SCALE DETECTION
+
+// One comparator per lane above its tile column. The hit is registered there
+// and travels to the flags beside the core registers in the next cycle.
+reg [LANES-1:0] clip_hit;
+
+generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_clip
+        wire [15:0] sample = out_reg_data[16*lane +: 16];
+        wire        high   = !sample[15] && &sample[14:4];
+        wire        low    = sample[15] && ~|sample[14:5] && (!sample[4] || ~|sample[3:0]);
+
+        always @(posedge clk) begin
+            clip_hit[lane] <= out_reg_valid && (high || low);
+        end
+    end
+endgenerate
+
 // PASS-THROUGH
 
 reg [255:0] pass_entry_data;
@@ -320,7 +338,8 @@ tsc_core_regs #(
     .cap_done       (cap_done),
     .cap_addr       (cap_addr),
     .cap_read_valid (cap_read_valid),
-    .cap_read_data  (cap_read_data)
+    .cap_read_data  (cap_read_data),
+    .clip_hit       (clip_hit)
 );
 
 // SCAN

@@ -60,19 +60,3 @@ check-pass-through:
 $(addprefix check-final-,$(CHECK_LEVELS)): check-final-%:
 	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
 	  signoff/checks/check_floorplan.tcl $* $(BUILD)/$*/$($*_LAST).def final
-
-# ECO TOP
-# Release 1.1's top goes through the same flat timing, fanout and final floorplan checks as release 1.0's,
-# with its own logs.
-.PHONY: check-flat-tsc_top_eco1 check-fanout-tsc_top_eco1 check-final-tsc_top_eco1
-check-flat-tsc_top_eco1:
-	@$(MAKE) --no-print-directory check-flat-tsc_top CHECK_FLAT_DB=$(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).odb \
-	  CHECK_FLAT_DIR=$(CHECK_DIR)/flat-eco1
-
-check-fanout-tsc_top_eco1:
-	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef signoff/checks/check_fanout.tcl tsc_top \
-	  $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).def
-
-check-final-tsc_top_eco1:
-	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
-	  signoff/checks/check_floorplan.tcl tsc_top $(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).def final

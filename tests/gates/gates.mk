@@ -145,10 +145,3 @@ gates-faults:
 	else \
 	  echo "CHECK gate_faults FAIL $$caught/$$total bad inputs fail"; exit 1; \
 	fi
-
-# ECO TOP
-# The scan and reset simulations run again on release 1.1's top, in a folder of their own.
-.PHONY: gates-scan-tsc_top_eco1 gates-reset-tsc_top_eco1
-gates-scan-tsc_top_eco1 gates-reset-tsc_top_eco1: gates-%-tsc_top_eco1:
-	@$(MAKE) --no-print-directory gates-$*-tsc_top GATES_TOP_DB=$(BUILD)/tsc_top_eco1/$(tsc_top_eco1_LAST).odb \
-	  GATES_DIR=$(BUILD)/gates-eco1

@@ -20,6 +20,13 @@ Release 1.1's changes to this layout are drawn in `runs/18-eco1.png`.
 
 ## Status
 
+The main line now holds release 1.1's function in its source: the patches of
+release 1.1's ECO are merged into `rtl/`, `tb/` and `model/`, and the ECO
+level is retired. The top is rebuilt from this source for release 1.2, which
+is open. The figures below are those of releases 1.0 and 1.1. Either release
+is rebuilt from its own commit, in a fresh clone, by `git checkout 603e3c9`
+(1.0) or `git checkout 2cf6b48` (1.1) followed by `make release`.
+
 **Release 1.1 is commit `2cf6b48`, signed off at all three levels under the
 release bars** (run 19, `make release` from a fresh clone, 6,445 s). It adds
 the register `OUT_CLIP`, one sticky full-scale flag per output lane, as a
@@ -73,8 +80,8 @@ records (Worst paths of the final layouts, and the ECO of release 1.1).
 Closed:
 - Specification, interface, design review (both releases), floorplan note,
   integration notes and release notes (`doc/`), the bit-exact model
-  (`model/`) and the RTL, frozen at commit `685cb22`; release 1.1's changes
-  as patches in `eco/eco1/`.
+  (`model/`) and the RTL, frozen at commit `685cb22`, with release 1.1's
+  changes merged.
 - Both levels of release 1.0 routed, streamed and signed off under the release
   bars (run 15), with the scan shift, four-state reset, flat timing, stage
   slack, fanout, floorplan, pass-through and latency checks passing, and the
@@ -142,14 +149,12 @@ The design tools and the steps each one runs are named in `tools/`
 (`tools/README.rst`).
 
     make tsc_tile tsc_top      # synthesis to GDS for each level, under build/
-    make tsc_top_eco1          # release 1.1: the patches, their synthesis and the ECO stages on the routed top, to GDS
     make ci                    # the test command: model, own checks, formal checks, flow, equivalence, early sign-off, gate-level tests, layout checks, testbench and mutants
     make signoff               # every level to GDS, the gate-level tests, the layout checks and the whole sign-off of each level, recorded
     make release               # from an empty build folder: make signoff under the release bars, then the hand-off and its timing check
-    make handoff               # the hand-off views and reports of the tile and release 1.1's top, under build/handoff/
+    make handoff               # the hand-off views and reports of the tile and the top, under build/handoff/
     make unit-tests formal     # unit tests of the tile, loop and infrastructure; formal checks of the surviving mutants
     make paths picture         # worst-path reports; the layout picture above
-    make eco1-picture eco1-except  # the ECO's picture in runs/; its [frozen] exceptions in signoff/
 
 `make ci` ends with `N passed, M failed`; a failing step listed in
 `signoff/pending` counts as open. The run history is in `runs/`.
