@@ -307,6 +307,63 @@ def pass_top():
     return design
 
 
+# HOLD CELLS
+# One hold cell or two in front of every kind of pin that hold repair pads, on a short chain from the scan input
+# through a tile and five flops on two clock leaves. The register u_loop.u_lms.hold[0][0] is named like a hold
+# cell and is not one.
+def hold_top():
+    design = Design("tsc_top", 410400, 205200, (0, 0, 410400, 205200))
+    design.start_cells(30000, 100170, 360000)
+    ports = [("clk", "INPUT"), ("scan_en", "INPUT"), ("scan_in[0]", "INPUT"), ("adc_data[0]", "INPUT"),
+             ("dac_in_data[0]", "INPUT"), ("scan_out[0]", "OUTPUT"), ("ddc_data[0]", "OUTPUT")]
+    for index, (name, direction) in enumerate(ports):
+        design.pin(name, direction, "M6", 35 if direction == "INPUT" else 410400 - 35, 130000 + index * 2000, 35, 16)
+    design.place("g_lane[0].u_tile", "tsc_tile", 23328, 2430, "N", "FIXED")
+    design.place("u_capture.g_capture_ram[0].u_sram.u_ram", "fakeram_256x64", 0, 120000, "FN", "FIXED")
+
+    def buffer(name, master, width, input_net, output_net):
+        design.cell(name, master, width)
+        design.connect(input_net, name, "A")
+        design.connect(output_net, name, "Y")
+
+    for leaf in range(2):
+        buffer(f"clkbuf_leaf_{leaf}_clk", "BUFx4_ASAP7_75t_L", 378, "clk", f"clk_leaf_{leaf}")
+    design.connect("clk_leaf_0", "g_lane[0].u_tile", "clk")
+    design.connect("clk_leaf_1", "u_capture.g_capture_ram[0].u_sram.u_ram", "clk")
+    design.connect("scan_en", "g_lane[0].u_tile", "scan_en")
+
+    # Chain
+    inverter(design, "_0001_", "scan_in[0]", "dist_a_si")
+    chain = flop(design, "dist_a[0]$_DFF_P_", "clk_leaf_0", "dist_a_si")
+    design.connect(chain, "g_lane[0].u_tile", "scan_in[0]")
+    design.connect("tile_scan_0", "g_lane[0].u_tile", "scan_out[0]")
+    buffer("rebuffer1", "BUFx2_ASAP7_75t_L", 270, "tile_scan_0", "in_reg_si")
+    buffer("hold0", "HB2xp67_ASAP7_75t_L", 270, "adc_data[0]", "in_reg_d")
+    in_reg = flop(design, "in_reg_data[0]$_SDFF_PP0_", "clk_leaf_0", "in_reg_si", "in_reg_d")
+    buffer("hold1", "HB1xp67_ASAP7_75t_L", 216, in_reg, "pass_entry_si_1")
+    buffer("hold2", "HB1xp67_ASAP7_75t_L", 216, "pass_entry_si_1", "pass_entry_si")
+    buffer("hold3", "HB1xp67_ASAP7_75t_L", 216, "dac_in_data[0]", "pass_entry_d")
+    entry = flop(design, "pass_entry_data[0]$_DFF_P_", "clk_leaf_0", "pass_entry_si", "pass_entry_d")
+    buffer("eco1_hold4", "HB1xp67_ASAP7_75t_L", 216, entry, "lms_si_1")
+    buffer("rebuffer5", "BUFx2_ASAP7_75t_L", 270, "lms_si_1", "lms_si")
+    lms = flop(design, "u_loop.u_lms.hold[0][0]$_DFF_P_", "clk_leaf_1", "lms_si")
+    out = flop(design, "out_reg_data[0]$_DFF_P_", "clk_leaf_1", lms)
+    buffer("hold6", "BUFx2_ASAP7_75t_L", 270, out, "ddc_data[0]")
+    design.join(out, "scan_out[0]")
+
+    # Other pads
+    # hold7 feeds an inverter and hold10, and goes with hold10 to the SRAM pin behind it.
+    buffer("hold7", "HB1xp67_ASAP7_75t_L", 216, lms, "sram_addr_1")
+    inverter(design, "_0002_", "sram_addr_1", "spare_0")
+    buffer("hold10", "HB1xp67_ASAP7_75t_L", 216, "sram_addr_1", "sram_addr")
+    design.connect("sram_addr", "u_capture.g_capture_ram[0].u_sram.u_ram", "addr_in[0]")
+    buffer("hold8", "HB2xp67_ASAP7_75t_L", 270, in_reg, "tile_window")
+    design.connect("tile_window", "g_lane[0].u_tile", "win_data[0]")
+    buffer("hold9", "HB1xp67_ASAP7_75t_L", 216, entry, "spare_in")
+    inverter(design, "_0003_", "spare_in", "spare_1")
+    return design
+
+
 # FLAT TIMING
 # A tile module of two registers, sixteen copies at the top between a launch and a capture register each, and
 # a star of one resistor a pin for every net.
@@ -403,6 +460,7 @@ def main():
     tile_lef(folder / "tsc_tile.lef")
     top().write(folder / "top.def")
     pass_top().write(folder / "pass.def")
+    hold_top().write(folder / "hold.def")
     tile_netlist, top_netlist = flat_tile(), flat_top()
     (folder / "flat_tile.v").write_text(tile_netlist.verilog())
     (folder / "flat_tile.spef").write_text(tile_netlist.spef())

@@ -310,6 +310,58 @@ handoff_lines n/a > $work/handoff_garbled.txt
 run handoff_unparsed fail "unparsed line 1" $handoff $work/handoff_garbled.txt tsc_tile=$work/handoff_report.json
 run handoff_no_report fail "cannot read the figures" $handoff $work/handoff_good.txt tsc_tile=$work/nothing.json
 
+# HOLD CELLS
+holds=flow/common/hold_count.py
+hold=$work/hold.def
+run hold_good pass "" $holds $hold --max hold_cells.total=10 --max hold_cells.scan_link=3 --max scan_links.crossing=1
+cat > $work/hold_expected.txt <<'END'
+HOLD hold_cells.scan_link 3
+HOLD hold_cells.pass_entry 1
+HOLD hold_cells.converter_input 1
+HOLD hold_cells.output_port 1
+HOLD hold_cells.sram_input 2
+HOLD hold_cells.tile_input 1
+HOLD hold_cells.other 1
+HOLD hold_cells.total 10
+HOLD scan_links.within 2
+HOLD scan_links.within.hold_cells 2
+HOLD scan_links.crossing 1
+HOLD scan_links.crossing.hold_cells 1
+HOLD scan_links.crossing.buffers 1
+HOLD scan_links.from_tile 1
+HOLD scan_links.from_port 1
+HOLD scan_links.from_port.inverters 1
+END
+missing=$(grep -vxFf $work/hold_good.log $work/hold_expected.txt)
+if [ -z "$missing" ]; then
+  passed=$((passed + 1))
+  printf 'ok     %-26s %d figures as built\n' hold_figures "$(wc -l < $work/hold_expected.txt)"
+else
+  failed=$((failed + 1))
+  printf 'WRONG  %-26s not reported: %s\n' hold_figures "$(echo $missing)"
+fi
+run hold_missing_def fail "missing input $work/nothing.def" $holds $work/nothing.def
+head -c $(($(wc -c < $hold) - 400)) $hold > $work/hold_truncated.def
+run hold_truncated_def fail "ends inside its NETS section, truncated" $holds $work/hold_truncated.def
+bad hold_no_nets $hold <<< "drop-section NETS"
+run hold_no_nets fail "has no NETS section" $holds $work/hold_no_nets.def
+sed 's/^\(    - hold0\) HB2xp67_ASAP7_75t_L/\1/' $hold > $work/hold_unparsed.def
+run hold_unparsed fail "unparsed statement in COMPONENTS: - hold0 + PLACED" $holds $work/hold_unparsed.def
+run hold_over_bound fail "hold_cells.scan_link 3 over the bound of 2" $holds $hold --max hold_cells.scan_link=2
+run hold_unknown_figure fail "bound on an unknown figure: hold_cells.scan" $holds $hold --max hold_cells.scan=3
+bad hold_rvt $hold <<< "master hold2 HB1xp67_ASAP7_75t_R"
+run hold_unknown_master fail "no LEF macro for HB1xp67_ASAP7_75t_R" $holds $work/hold_rvt.def
+bad hold_gate $hold <<< "master hold9 NAND2x1_ASAP7_75t_L"
+run hold_cell_gate fail "hold9 matches the hold pattern but is a NAND2x1_ASAP7_75t_L" $holds $work/hold_gate.def
+run hold_none fail 'matches the hold pattern delay\d+' $holds $hold --hold-pattern 'delay\d+'
+for register in 'dist_a[0]$_DFF_P_' 'in_reg_data[0]$_SDFF_PP0_' 'pass_entry_data[0]$_DFF_P_' \
+    'u_loop.u_lms.hold[0][0]$_DFF_P_' 'out_reg_data[0]$_DFF_P_'; do
+  echo "master '$register' DFFHQNx1_ASAP7_75t_L"
+  echo "term '$register' SI -"
+  echo "term '$register' SE -"
+done | bad hold_no_scan $hold
+run hold_no_scan_flop fail "no scan flop in $work/hold_no_scan.def" $holds $work/hold_no_scan.def
+
 # FLOW RESULTS
 # flow_copy NAME: a copy of the placed test result in $work/NAME, to be damaged by the caller.
 flow_copy() {
