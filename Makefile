@@ -376,6 +376,28 @@ $(BUILD)/$(1)/reports/clock_latency-$(2).rpt: $(BUILD)/$(1)/reports/clock_latenc
 endef
 $(foreach level,tsc_tile tsc_top,$(foreach corner,$(LATENCY_CORNERS),$(eval $(call clock_latency_rules,$(level),$(corner)))))
 
+# TOP CLOCK TREE
+# Arrival and skew at the top's registers and port registers, and the wire capacitance of the clock trunks and
+# leaves at SS: after clock tree synthesis on placement estimates, and on the final database with the hand-off
+# SPEF.
+.PHONY: clock-tree
+clock-tree: $(BUILD)/tsc_top/reports/clock_tree-cts.rpt $(BUILD)/tsc_top/reports/clock_tree-final.rpt
+
+$(BUILD)/tsc_top/reports/clock_tree-cts.sig: $(BUILD)/tsc_top/cts.odb flow/top/clock_tree.tcl $(call layout_inputs,tsc_top) FORCE
+	$(call sign,$(PNR_VERSION))
+
+$(BUILD)/tsc_top/reports/clock_tree-cts.rpt: $(BUILD)/tsc_top/reports/clock_tree-cts.sig
+	$(call run,$(BUILD)/tsc_top/logs/clock_tree-cts.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/cts.odb) \
+	  REPORT=$@ $(PNR) flow/top/clock_tree.tcl)
+
+$(BUILD)/tsc_top/reports/clock_tree-final.sig: $(BUILD)/tsc_top/$(tsc_top_LAST).odb $(BUILD)/tsc_top/views/tsc_top.spef \
+  flow/top/clock_tree.tcl $(call layout_inputs,tsc_top) FORCE
+	$(call sign,$(PNR_VERSION))
+
+$(BUILD)/tsc_top/reports/clock_tree-final.rpt: $(BUILD)/tsc_top/reports/clock_tree-final.sig
+	$(call run,$(BUILD)/tsc_top/logs/clock_tree-final.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/$(tsc_top_LAST).odb) \
+	  SPEF=$(BUILD)/tsc_top/views/tsc_top.spef REPORT=$@ $(PNR) flow/top/clock_tree.tcl)
+
 FORCE:
 include tests/gates/gates.mk
 include signoff/checks/checks.mk

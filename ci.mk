@@ -199,7 +199,7 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(cal
 # and every step runs even when one before fails. Run 10 took the tile at four jobs and the top at six.
 SIGNOFF_FULL_JOBS = 4
 SIGNOFF_RUN_FLAGS = --record
-SIGNOFF_OWN_CHECKS = $(GATES_TARGETS) $(CI_LAYOUT_CHECKS)
+SIGNOFF_OWN_CHECKS = $(GATES_TARGETS) $(CI_LAYOUT_CHECKS) check-hold-cells
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)

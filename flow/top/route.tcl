@@ -28,6 +28,31 @@ foreach net $legs {
   set_net_routing -layers M6-M7 -max_length [expr {1.06 * $span + 4.0}] [get_nets [$net getName]]
 }
 
+# CLOCK TRUNKS
+# The clock nets above the leaf level get double spacing on every layer and double width on M6 and M7, so that
+# signal wires beside a trunk add little coupling and the trunk's resistance drops where it runs longest. A
+# leaf net, which drives registers, clock gates or blocks, routes on the default rule.
+create_ndr -name clock_trunk -spacing *2 -width {M6:M7 *2}
+set trunks 0
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {[$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} { set leaf 1; break }
+  }
+  if {$leaf} {
+    $net setNonDefaultRule NULL
+    incr leaves
+  } else {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunks
+  }
+}
+puts "route: $trunks clock trunk nets on the trunk rule, $leaves leaf nets on the default rule"
+
 # GLOBAL ROUTE
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing

@@ -5,7 +5,7 @@ CHECK_DIR = $(BUILD)/checks
 CHECK_TILE_VIEWS = $(BUILD)/tsc_tile/views
 CHECK_LEVELS = tsc_tile tsc_top
 
-.PHONY: check-flat-tsc_top check-stage-slack check-pass-through check-latency \
+.PHONY: check-flat-tsc_top check-stage-slack check-pass-through check-latency check-hold-cells \
   $(addprefix check-final-,$(CHECK_LEVELS)) $(addprefix check-fanout-,$(CHECK_LEVELS))
 
 # FLAT TIMING
@@ -60,3 +60,11 @@ check-pass-through:
 $(addprefix check-final-,$(CHECK_LEVELS)): check-final-%:
 	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef TILE_DEF=$(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
 	  signoff/checks/check_floorplan.tcl $* $(BUILD)/$*/$($*_LAST).def final
+
+# HOLD CELLS
+# Release 1.2's bounds on the top's hold cells, which the sign-off command does not count: at most 300 on scan
+# links and 3,000 in all (design review, finding 19).
+HOLD_CELL_BOUNDS = --max hold_cells.scan_link=300 --max hold_cells.total=3000
+check-hold-cells:
+	TILE_LEF=$(CHECK_TILE_VIEWS)/tsc_tile.lef python3 flow/common/hold_count.py $(BUILD)/tsc_top/$(tsc_top_LAST).def \
+	  $(HOLD_CELL_BOUNDS)
