@@ -24,7 +24,9 @@ set top_signal_layer {tsc_tile M5 tsc_top M7}
 
 # SCAN
 set scan_chains {tsc_tile 4 tsc_top 9}
-set scan_balance_pct 10.0
+# The chains of one clock domain stay within 1% of each other. The top's chain 8 is its only pclk chain, so it
+# is compared with no other.
+set scan_balance_pct 1.0
 set scan_flop_masters {SDFH*}
 # The first flop of tsc_sync and of tsc_reset_sync.
 set first_stage_names {*sync_stage1* *rst_sync.sync1*}
