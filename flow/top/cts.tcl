@@ -60,6 +60,10 @@ detailed_placement
 set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $kit_clock_buffer -root_buf $kit_clock_buffer -max_skew $clock_max_skew
 
+# SCAN ORDER
+# The top's flops are threaded again leaf by leaf, so that hold repair finds few links between leaves to pad.
+source flow/top/scan_order.tcl
+
 # PORT BUDGETS
 odb::dbBoolProperty_create $block clock_tree_built 1
 read_constraints
