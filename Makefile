@@ -62,6 +62,7 @@ tsc_top_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(
 tsc_top_SHIFT_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(BUILD)/tsc_tile/views/tsc_tile_shift_$(1).lib
 tsc_top_SCAN_CHAINS = 9
 tsc_top_STAGES = $(STAGES) eco
+tsc_top_cts_INPUTS = flow/top/scan_order.tcl
 tsc_top_LAST = eco
 tsc_top_VIEWS = ss ff tt
 tsc_top_STREAM = yes
@@ -397,6 +398,20 @@ $(BUILD)/tsc_top/reports/clock_tree-final.sig: $(BUILD)/tsc_top/$(tsc_top_LAST).
 $(BUILD)/tsc_top/reports/clock_tree-final.rpt: $(BUILD)/tsc_top/reports/clock_tree-final.sig
 	$(call run,$(BUILD)/tsc_top/logs/clock_tree-final.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/$(tsc_top_LAST).odb) \
 	  SPEF=$(BUILD)/tsc_top/views/tsc_top.spef REPORT=$@ $(PNR) flow/top/clock_tree.tcl)
+
+# PORT HOLD PADDING
+# The hold cells on the paths from the converter and pass-through inputs and to the outputs, and how many a
+# minimum delay from the chip would let go (integration notes, Port timing).
+.PHONY: port-hold
+port-hold: $(BUILD)/tsc_top/reports/port_hold.rpt
+
+$(BUILD)/tsc_top/reports/port_hold.sig: $(BUILD)/tsc_top/$(tsc_top_LAST).odb $(BUILD)/tsc_top/views/tsc_top.spef \
+  flow/top/port_hold.tcl $(call layout_inputs,tsc_top) FORCE
+	$(call sign,$(PNR_VERSION))
+
+$(BUILD)/tsc_top/reports/port_hold.rpt: $(BUILD)/tsc_top/reports/port_hold.sig
+	$(call run,$(BUILD)/tsc_top/logs/port_hold.log,$(call layout_env,tsc_top,$(BUILD)/tsc_top/$(tsc_top_LAST).odb) \
+	  SPEF=$(BUILD)/tsc_top/views/tsc_top.spef REPORT=$@ $(PNR) flow/top/port_hold.tcl)
 
 FORCE:
 include tests/gates/gates.mk

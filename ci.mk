@@ -17,7 +17,7 @@ tsc_tile_CI_BENCH_JOBS = 2
 tsc_top_CI_BENCH_JOBS = 5
 
 CI_LAYOUT_CHECKS = check-flat-tsc_top check-stage-slack check-pass-through $(addprefix check-fanout-,$(CI_LEVELS)) \
-  $(addprefix check-final-,$(CI_LEVELS))
+  $(addprefix check-final-,$(CI_LEVELS)) check-hold-cells
 
 # The loop and infrastructure unit tests build the whole top several times and run outside CI (make unit-tests).
 
@@ -199,7 +199,7 @@ $(foreach level,$(CI_LEVELS),$(eval $(call ci_level_rules,$(level)))$(eval $(cal
 # and every step runs even when one before fails. Run 10 took the tile at four jobs and the top at six.
 SIGNOFF_FULL_JOBS = 4
 SIGNOFF_RUN_FLAGS = --record
-SIGNOFF_OWN_CHECKS = $(GATES_TARGETS) $(CI_LAYOUT_CHECKS) check-hold-cells
+SIGNOFF_OWN_CHECKS = $(GATES_TARGETS) $(CI_LAYOUT_CHECKS)
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory THREADS=$(THREADS) $(LEVELS)

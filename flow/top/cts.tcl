@@ -72,15 +72,11 @@ report_tree
 report_slack tree
 
 # TIMING REPAIR
-# The enable of the SRAM gate crosses the die unbuffered until the design repair. The converter and
-# pass-through inputs have a minimum delay of 0 from the mean arrival, and the SRAM inputs ask 50 ps of hold,
-# so hold repair pads them. It may use the kit's delay cells, which the dont-use list bars for their size:
-# one pads as much as three of the smallest buffers.
+# The enable of the SRAM gate crosses the die unbuffered until the design repair. Hold waits for the global
+# routes: the clock arrivals move by up to 20 ps between placement estimates and routes, and cells placed for
+# the first stay on paths that no longer need them.
 repair_design
 repair_timing -setup
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $kit_dont_use
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -52,9 +52,7 @@ if {[info exists ::env(PNR_REPAIR_SETTINGS)] && $::env(PNR_REPAIR_SETTINGS) ne "
 }
 repair_design -slew_margin 20 -max_wire_length 1000
 repair_timing -setup -setup_margin $setup_margin -skip_remap
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $kit_dont_use
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -59,13 +59,11 @@ estimate_parasitics -global_routing
 report_slack global
 
 # REPAIR ON GLOBAL ROUTES
-# Hold repair may use the kit's delay cells, which the dont-use list bars for their size: one pads as much
-# as three of the smallest buffers, and the SRAM inputs need about 50 ps each.
+# The first hold repair runs here, on the global routes, with the delay cells of the settings. The SRAM inputs
+# need about 50 ps each.
 global_route -start_incremental
 repair_timing -setup
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $kit_dont_use
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose
