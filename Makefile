@@ -292,7 +292,7 @@ tsc_top: $(BUILD)/tsc_top/reports/power_sources.toml
 
 # HAND-OFF
 # Each level's layout, views and constraints, with the stage slack and register fanout reports of its routed
-# database. A report keeps the check's own lines, and a failing check stops the hand-off.
+# database, and the top's scan order. A report keeps the check's own lines, and a failing check stops the hand-off.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_TOP = $(filter tsc_top,$(LEVELS))
 HANDOFF_LEVELS = $(filter tsc_tile,$(LEVELS)) $(HANDOFF_TOP)
@@ -315,6 +315,8 @@ handoff: $(HANDOFF_LEVELS) $(addsuffix -handoff-sdc,$(HANDOFF_LEVELS))
 	  rm $$report.log; \
 	  tail -n 1 $$report; \
 	done; \
+	python3 flow/common/scan_table.py $(BUILD)/tsc_top/$(tsc_top_LAST).def $(BUILD)/tsc_tile/$(tsc_tile_LAST).def handoff \
+	  $(HANDOFF_DIR)/tsc_top/tsc_top_scan_order.txt > /dev/null
 	cd $(HANDOFF_DIR) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	@echo "hand-off in $(HANDOFF_DIR)"
 
@@ -358,10 +360,9 @@ endef
 $(foreach level,tsc_tile tsc_top,$(eval $(call pin_table_rules,$(level))))
 
 scan-table: doc/scan_chains.rst
-doc/scan_chains.rst: $(BUILD)/$(HANDOFF_TOP)/$($(HANDOFF_TOP)_LAST).def $(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
-  flow/common/scan_table.py
-	python3 flow/common/scan_table.py $(BUILD)/$(HANDOFF_TOP)/$($(HANDOFF_TOP)_LAST).def \
-	  $(BUILD)/tsc_tile/$(tsc_tile_LAST).def scan-table > $@
+doc/scan_chains.rst: $(BUILD)/tsc_top/$(tsc_top_LAST).def $(BUILD)/tsc_tile/$(tsc_tile_LAST).def flow/common/scan_table.py
+	python3 flow/common/scan_table.py $(BUILD)/tsc_top/$(tsc_top_LAST).def $(BUILD)/tsc_tile/$(tsc_tile_LAST).def \
+	  scan-table > $@
 
 LATENCY_CORNERS = ss ff
 clock-latency: $(foreach level,$(LEVELS),$(foreach corner,$(LATENCY_CORNERS),$(BUILD)/$(level)/reports/clock_latency-$(corner).rpt))

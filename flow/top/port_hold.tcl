@@ -30,8 +30,8 @@ foreach port [all_outputs] {
 
 # HOLD PADDING
 # The delay of each hold cell on the worst hold path to an endpoint, from the path report. A path may drop the
-# cells, smallest first, whose delays add up to its slack beyond the flow's hold margin, and a minimum delay of
-# d from the chip adds d to that.
+# cells, smallest first, whose delays add up to its slack beyond the flow's hold margin, and a minimum input or
+# output delay of d from the chip adds d to that.
 proc padding {endpoint} {
   with_output_to_variable text [list report_checks -path_delay min -to $endpoint -digits 3 -fields {}]
   set delays {}
@@ -76,8 +76,8 @@ foreach class [dict keys $endpoints] {
   append text "\n"
 }
 append text "\npadding: the hold cells' delay summed over the endpoints; worst: the worst hold slack; cells-D: the\n"
-append text "cells that could go with the slack beyond the hold margin and a minimum input delay, or a minimum\n"
-append text "output delay of -D, of D ps from the chip\n"
+append text "cells that could go with the slack beyond the hold margin and a minimum input or output delay of\n"
+append text "D ps from the chip\n"
 puts $text
 set out [open $::env(REPORT) w]
 puts -nonewline $out $text

@@ -396,7 +396,7 @@ function core_address;
     reg [9:0] word;
     begin
         word = addr[11:2];
-        core_address = word == 4 || word == 5 || word == 6 || word == 8 || word == 9 || word == 10 ||
+        core_address = word == 4 || word == 5 || word == 6 || word == 7 || word == 8 || word == 9 || word == 10 ||
                        (word >= 16 && word < 16 + LANES) || (word >= 32 && word < 32 + LANES);
     end
 endfunction
