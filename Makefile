@@ -224,16 +224,18 @@ $(BUILD)/$(1)/views/$(1)_shift_$(2).lib: $(BUILD)/$(1)/views/$(1)_shift_$(2).lib
 endef
 
 # Hand-off constraints, one file a mode and corner. The port budgets name the register that the sign-off's
-# helper finds nearest the mean clock arrival in a session of that corner, so the file stands alone.
+# timing of that mode and corner took as its reference, from its effective constraints, so the file stands
+# alone and times as the sign-off did. The hand-off is therefore made after the sign-off.
+signoff_sdc = $(BUILD)/signoff/$(1)/timing/$(2)/$(call upper,$(3))/effective.sdc
 define handoff_sdc_rules
 $(BUILD)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc.sig: $(BUILD)/$(1)/$($(1)_LAST).odb $(BUILD)/$(1)/views/$(1).spef \
   flow/common/handoff_sdc.tcl flow/common/kit.tcl $(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC)) \
-  $(call $(1)_$(if $(filter shift,$(2)),SHIFT_)MACRO_LIBS,$(3)) FORCE
+  $(call $(1)_$(if $(filter shift,$(2)),SHIFT_)MACRO_LIBS,$(3)) $(call signoff_sdc,$(1),$(2),$(3)) FORCE
 	$$(call sign,$(PNR_VERSION))
 
 $(BUILD)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc: $(BUILD)/$(1)/handoff_sdc/$(1)_$(2)_$(3).sdc.sig
 	$$(call run,$(BUILD)/$(1)/logs/handoff-sdc-$(2)-$(3).log,DESIGN=$(call design_of,$(1)) INPUT=$(BUILD)/$(1)/$($(1)_LAST).odb \
-	  SPEF=$(BUILD)/$(1)/views/$(1).spef CORNER=$(call upper,$(3)) \
+	  SPEF=$(BUILD)/$(1)/views/$(1).spef CORNER=$(call upper,$(3)) SIGNOFF_SDC=$(call signoff_sdc,$(1),$(2),$(3)) \
 	  SDC=$(if $(filter shift,$(2)),$($(1)_SHIFT_SDC),$($(1)_SDC)) \
 	  MACRO_LIBS="$(call $(1)_$(if $(filter shift,$(2)),SHIFT_)MACRO_LIBS,$(3))" OUTPUT=$$@ $(PNR) flow/common/handoff_sdc.tcl)
 endef

@@ -163,9 +163,10 @@ Release 1.1 review
 The plan for release 1.1 (output full-scale flags as a functional ECO on the
 routed top) was reviewed in the same way, from the requirements, the plan's
 section on the change, the interface specification, the floorplan note, the top
-RTL, the worst paths and the scan chains. The patched testbench is
-``tb/tsc_top_tb.sv`` with ``eco/eco1/tb.patch`` applied, and ``clip`` is its new
-test.
+RTL, the worst paths and the scan chains. Release 1.1's testbench changes,
+a patch at the time, are merged into ``tb/tsc_top_tb.sv`` from release 1.2, and
+``clip`` is their new test. The ECO's goals and ``[frozen]`` table named below
+belong to release 1.1's commit ``2cf6b48``.
 
 .. list-table::
    :header-rows: 1
@@ -202,3 +203,45 @@ test.
        the ECO's goals.
      - the ECO's sign-off (``electrical``, ``slack`` at SS and FF in both
        modes) and the flat timing check on the ECO top
+
+Release 1.2 review
+==================
+
+One reviewer read the requirements and the whole plan, the release 1.2 section (scan order and clock
+routing at the top) against the rest. It found one conditional serious fault and three minor ones, and
+the plan was fixed where they held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 30 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Removing about 1,400 LVT hold cells raises the SLVT share by about 5%,
+       so a top at 30.4% or more would pass the 32% limit.
+     - serious if the share were high; release 1.1's top has 8.6%
+     - None needed beyond naming the limit among the release's targets.
+     - the SLVT check in CI and in the release run (10.0% on release 1.2's
+       top, run 22)
+   * - Chain 8 holds only the ``pclk`` flops (98), so a 1% balance rule over
+       all nine chains would fail every layout.
+     - minor
+     - The rule covers the chains of one clock domain (chains 0 to 7); chain
+       8 is stated on its own.
+     - the floorplan and scan check, now at 1% per clock domain (chains of
+       4,931 to 4,933 flops, run 22); the scan chain table
+   * - The hold-cell target had no margin and two baselines (1,470 scan-link
+       cells at an earlier stage, 1,779 backward from ``SI`` with buffers).
+     - minor
+     - Targets derived row by row from release 1.0's final top: at most 300
+       on scan links and 3,000 in all.
+     - the project's hold-cell count on release 1.1's final top (run 21) and
+       on release 1.2's (runs 22 and 23), bounded in ``make signoff``
+   * - A hold bar equal to the flow's repair margin leaves nothing for the
+       difference between the layout tool's parasitics and the sign-off's.
+     - minor
+     - The last hold repair runs on the routed and extracted database (the
+       ``eco`` stage), and the bar stays at +6 ps.
+     - hold at FF in the release run (run 23)

@@ -187,6 +187,23 @@ each of them that is balanced with the registers. The capture SRAMs have a
 clock gate of their own, placed beside them at the west edge, while the gate of
 the capture flops stays with its enable logic.
 
+The clock nets above the leaf level route on a rule of their own, with double
+spacing on every layer and double width on M6 and M7, where the longest trunk
+runs lie. Leaf nets, which drive registers, clock gates, SRAMs and tiles, route
+on the default rule. Release 1.0's trunks had the tree builder's rule of double
+spacing alone, and release 1.1's ECO routed new signal wires beside trunks that
+it held as fixed shapes, which moved the mean arrival at the port registers
+8 ps later. The spacing keeps the tracks beside a trunk free of signal wires. The
+double width costs delay here, because the trunk buffers are strong and their
+wires short, so the added capacitance outweighs the lower resistance. On one
+netlist and tree, the trunk rule took the mean arrival at the port registers
+at SS from 366.0 to 393.0 ps and their spread from 24.7 to 36.1 ps, with 886
+against 1,080 fF on the trunks (run 22, attempts 1 and 2).
+
+The SRAM clock pins stay balanced with the registers (specification, Clock
+tree). From release 1.2 the top's flops of each scan chain are ordered by clock
+leaf after the tree is built, so that hold repair pads few scan links.
+
 No cell can stand over a tile, so each pass-through leg of about 200 um gets
 its buffer in the spine, at the point that halves the leg's length. Unbuffered,
 such a leg reached 444 ps of slew at SS against the limit of 250 ps.

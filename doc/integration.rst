@@ -12,43 +12,76 @@ connects the signal pins at its edges.
 
 The ports and registers are specified in the interface specification, and the
 floorplan, grid and budgets are derived in the floorplan note (Floorplan,
-clocking and budgets). Sign-off figures below are those of run 13, which run
-14 repeats under the release bars with the same layouts. Figures from our own
-reports were taken from those layouts, which are byte for byte the same in
-runs 12 to 14.
+clocking and budgets). The top's figures below come from run 22, which built
+the layout of release 1.2 (commit ``4cae845``) and signed it off. The release
+run, which repeats it under the release bars, will be run 23. The tile is
+release 1.0's, so its figures are still those of run 13, whose layouts are
+byte for byte the same in runs 12 to 14.
 
-Release 1.1
+Release 1.2
 ===========
 
-Release 1.1 adds the register ``OUT_CLIP`` (0x01C), one sticky flag per output
-lane that shows when an output sample reached the converter's full scale
-(interface specification, Register map; specification, Output full-scale
-flags). It is a functional ECO on the routed top of release 1.0, so for the
-chip:
+Release 1.1 (commit ``2cf6b48``) added the register ``OUT_CLIP`` (0x01C), one
+sticky flag per output lane that shows when an output sample reached the
+converter's full scale (interface specification, Register map; specification,
+Output full-scale flags). It was a functional ECO on the routed top of release
+1.0, and its views were named ``tsc_top_eco1``. Release 1.2 merges that
+function into the source and rebuilds the top from its RTL, and the ECO level
+is retired. For the chip:
 
-- The top's GDS, LEF, netlist, SPEF, Liberty and constraints are new, and sit
-  in the hand-off's ``tsc_top_eco1/`` folder under the name ``tsc_top_eco1``.
-  The cell and module inside are still ``tsc_top``, with the same ports.
 - The pins, their order and shapes, the outline, the power grid, the bumps,
-  the port budgets and the tile's views are release 1.0's. The sign-off's
-  ``frozen`` check holds pins, pin order, outline and placement to release
-  1.0's routed top (the 59 gates that the change removed are its only
-  exceptions).
-- Scan chains 0 to 5 grow by 2 to 14 flops (32 in all), to at most 4,942
-  (scan table below); chains 6 to 8 are unchanged. The new flops sit inside
-  chains, so no chain ends on a new flop.
-- Software reads ``OUT_CLIP`` and writes 1 to clear its bits. The APB side now
-  forwards word 7 to the core, where release 1.0 answered it with
-  ``pslverr = 1``.
+  the port budgets (minimum delays 0), the locked limits and the names of
+  clocks, modes, ports and scan chains are those of releases 1.0 and 1.1. The
+  top's abstract from run 22 is byte for byte release 1.0's.
+- The tile is release 1.0's, byte for byte, with the same views.
+- The top has a new layout, so its GDS, netlist, SPEF, Liberty and constraints
+  are new. They are back in the hand-off's ``tsc_top/`` folder under the name
+  ``tsc_top``, and the folder ``tsc_top_eco1/`` is gone.
+- ``OUT_CLIP`` behaves as in release 1.1. Software reads it and writes 1 to
+  clear its bits, and the APB side forwards word 7 to the core, where release
+  1.0 answered it with ``pslverr = 1``.
+- The top's flops of each scan chain are ordered by clock leaf after the clock
+  tree is built. The chains keep their ports and tiles, the longest now has
+  4,933 flops, and the hand-off lists every chain in shift order (Scan).
+- The clock reaches the top's registers later than in release 1.1, because the
+  trunks route on a wider rule (Insertion delay).
+- The top carries 2,251 hold cells, 48 of them on scan links, against 4,239
+  and 1,592 in release 1.1.
 
-The ECO top's sign-off figures differ a little from release 1.0's: setup
-+39.8 ps at SS (was +43.2), hold +7.1 ps at FF (was +6.8), power 314.0 mW on
-the workload (was 313.6, an estimate), static IR drop 1.31% on VDD and 2.18%
-on VSS (estimates). The clock's mean arrival at the port registers is 382.0 ps
-at SS and 240.8 ps at FF (374.0 and 235.7 ps in release 1.0), because new wires
-run beside the unchanged clock trunks; the hand-off views carry these
-arrivals. These come from the ECO's sign-off run in the run records (Second
-ECO of release 1.1, run 18). Other figures in these notes are release 1.0's unless marked.
+.. list-table:: Top figures of releases 1.1 and 1.2
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (runs 18 and 21)
+     - Release 1.2 (run 22)
+   * - setup slack at SS (sign-off)
+     - +39.8 ps
+     - +37.8 ps
+   * - hold slack at FF (sign-off)
+     - +7.1 ps
+     - +7.1 ps
+   * - flat timing, setup at SS and hold at FF
+     - +37.5 ps, +6.4 ps
+     - +35.8 ps, +3.0 ps
+   * - power at the workload, TT (estimate)
+     - 314.0 mW
+     - 312.7 mW
+   * - static IR drop (estimate)
+     - 1.31% VDD, 2.18% VSS
+     - 1.19% VDD, 2.18% VSS
+   * - hold cells, of which on scan links
+     - 4,239, 1,592
+     - 2,251, 48
+   * - longest scan chain
+     - 4,942 flops
+     - 4,933 flops
+
+The flat timing check times the top with the tiles' routed netlists in place
+of their timing views. Its worst hold path runs from ``pass_exit_data[97]`` to
+the output ``dac_out_data[97]``. With the tiles flat, the output budget counts
+from a register inside a tile, whose clock arrives later than the top's
+reference register, so the check asks more hold of the outputs than the top's
+own constraints do.
 
 Hand-off views
 ==============
@@ -62,11 +95,12 @@ from an empty build folder.
 Manifest
 --------
 
-Every view below is built by ``make release`` at the release 1.0 commit (run
-15, see the release notes and the run records), and ``SHA256SUMS`` in the
-hand-off folder holds their checksums. A copy of that file from run 15 is
-kept with its run record. Views marked as estimates time paths through the
-SRAMs, whose kit model is typical only.
+Every file below is built by ``make release`` at the release 1.2 commit
+(run 23 in the run records), and ``SHA256SUMS`` in the hand-off
+folder holds their checksums. A copy of that file from run 23 is kept with its
+run record. The tile's layout, views and constraints have the checksums of
+release 1.0 (run 15). Views marked as estimates time paths through the SRAMs,
+whose kit model is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +171,12 @@ SRAMs, whose kit model is typical only.
      - none
      - none
      - loads of the coefficient and sample-distribution registers
+   * - ``tsc_top/tsc_top_scan_order.txt``
+     - top
+     - none
+     - shift
+     - every scan chain in shift order from its scan input, the tile chains by
+       name and each top flop with its clock leaf
    * - ``timing.rpt``
      - tile, top
      - SS, FF
@@ -151,8 +191,11 @@ for the mean clock arrival, which an integrator does not have. The hand-off
 constraints stand alone. For each level, mode and corner, a session on the
 routed database with the hand-off SPEF reads the block's constraints, and
 each budget is written out as a plain ``set_input_delay`` or
-``set_output_delay`` against the register that lies nearest the mean clock
-arrival at that corner (``-reference_pin``). That register differs between
+``set_output_delay`` against the register that the sign-off's timing of that
+mode and corner took as lying nearest the mean clock arrival
+(``-reference_pin``), read from its effective constraints. Many registers lie
+within a picosecond of the mean, and a pick of its own in the hand-off's
+session was 1.7 ps off on release 1.2's top. The register differs between
 corners, so each corner has its own file. The files also propagate the
 clocks, because the netlist holds the built trees. Each names only pins and
 ports of its own level.
@@ -160,19 +203,15 @@ ports of its own level.
 In a session that reads only the hand-off files and the kit's Liberty (the
 netlist, its SPEF, the hand-off constraints, and at the top the tile's
 functional views and the SRAM's model, as in the top's sign-off), setup at SS
-and hold at FF equal the sign-off's figures within 0.26 ps:
+and hold at FF equal the sign-off's figures within 0.08 ps (run 22), where
+``make handoff-timing`` allows 1.0 ps. The tile's sessions in functional mode
+gave these lines at release 1.0 (run 15), and its files have not changed:
 
 .. code-block:: text
 
     level    mode   corner check    hand-off   sign-off    diff
     tsc_tile func   FF     hold        6.404      6.406  -0.002
     tsc_tile func   SS     setup      56.294     56.370  -0.076
-    tsc_top  func   FF     hold        6.849      6.770  +0.079
-    tsc_top  func   SS     setup      42.981     43.238  -0.257
-    CHECK handoff_timing PASS 0.257 ps at most between the hand-off and the sign-off over 8 sessions, within 1.0 ps
-
-Run 15 gave these lines at the release, against its own sign-off, and the
-shift mode gives the same differences.
 
 Timing views
 ------------
@@ -214,7 +253,7 @@ stage at SS on the routed tile:
 
 The fanout reports give the loads of the tile's coefficient registers and of
 the top's sample-distribution and coefficient bus registers, against a limit
-of 24:
+of 24. The top's rows are those of run 22's final top:
 
 .. code-block:: text
 
@@ -223,9 +262,9 @@ of 24:
     coef_active*         83      8  u_coef.coef_active_c2[15]$_DFFE_PP_
     in_reg*             193      2  in_reg_data[0]$_SDFF_PP0_
     dist_a*             192      3  dist_a[10]$_DFF_P_
-    dist_b*             192      5  dist_b[24]$_DFF_P_
+    dist_b*             192      5  dist_b[72]$_DFF_P_
     dist_c*              60      4  dist_c[25]$_DFF_P_
-    coef_bus*           100      5  coef_bus_data[29]$_SDFF_PP0_
+    coef_bus*           100      5  coef_bus_data[15]$_SDFF_PP0_
 
 Pins
 ====
@@ -286,11 +325,17 @@ Insertion delay
 
 The trees start at the clock pins. The top's tree balances its own registers,
 the SRAM clock pins and the tile clock pins, allowing for the tile's own
-insertion delay from its timing view. ``make clock-latency`` reports the
-latency on the routed databases with the hand-off SPEF and propagated
-clocks, one session per corner. The latency of a pin is taken midway between
-its early and late arrival, which takes the 5% derate out. The figures below
-come from the layouts of run 13.
+insertion delay from its timing view. The SRAM clock pins stay balanced with
+the registers, because an earlier SRAM clock, tried for release 1.2, lost setup
+on the SRAM inputs. The top's clock nets above the leaf level route on a rule
+of double spacing, with double width on M6 and M7, and the leaf nets on the
+default rule.
+
+``make clock-latency`` reports the latency on the routed databases with the
+hand-off SPEF and propagated clocks, one session per corner. The latency of a
+pin is taken midway between its early and late arrival, which takes the 5%
+derate out. The top's rows come from run 22 and the tile's from run 13. The
+row of tile registers adds the tile's own latency to the tile clock pins.
 
 .. list-table:: Clock latency from the clock pin (ps)
    :header-rows: 1
@@ -308,53 +353,53 @@ come from the layouts of run 13.
    * - top
      - ``clk``
      - top registers
-     - 4,748
-     - 356.8
-     - 374.1
-     - 401.4
-     - 225.2
-     - 235.7
-     - 251.7
+     - 4,780
+     - 376.3
+     - 395.5
+     - 420.5
+     - 232.5
+     - 248.7
+     - 266.4
    * - top
      - ``clk``
      - SRAM clock pins
      - 11
-     - 366.4
-     - 373.0
-     - 382.4
-     - 230.5
-     - 233.4
-     - 235.8
+     - 386.0
+     - 396.1
+     - 404.0
+     - 239.8
+     - 249.7
+     - 256.0
    * - top
      - ``clk``
      - tile clock pins
      - 16
-     - 225.7
-     - 236.3
-     - 249.0
-     - 145.2
-     - 148.5
-     - 156.4
+     - 244.1
+     - 255.4
+     - 268.1
+     - 151.3
+     - 160.2
+     - 171.3
    * - top
      - ``clk``
      - tile registers (tile pin plus tile latency)
      - 34,672
-     - 362.2
-     - 375.7
-     - 391.9
-     - 227.4
-     - 233.4
-     - 244.4
+     - 380.6
+     - 394.8
+     - 411.0
+     - 233.5
+     - 245.1
+     - 259.3
    * - top
      - ``pclk``
      - top registers
      - 98
-     - 329.2
-     - 332.6
-     - 336.3
-     - 212.1
-     - 217.0
-     - 220.0
+     - 339.7
+     - 346.6
+     - 357.7
+     - 220.3
+     - 227.2
+     - 238.2
    * - tile
      - ``clk``
      - tile registers
@@ -367,19 +412,46 @@ come from the layouts of run 13.
      - 88.0
 
 With the derate applied, the earliest and latest ``clk`` arrivals at the top's
-registers are 331.7 and 430.4 ps at SS and 210.1 and 268.9 ps at FF. The
-sign-off's mean arrivals of run 13 (374.0 ps at SS and 235.7 ps at FF for
-``core_clk``, 332.5 ps and 216.9 ps for ``apb_clk``) agree with these within
-0.2 ps.
+registers are 348.1 and 449.3 ps at SS and 216.3 and 283.6 ps at FF. The mean
+arrival at the top's registers is 13.4 ps later at SS than in release 1.1
+(382.1 ps on release 1.1's final top in the clock tree report, run 22 record).
+The wider trunk wires add capacitance, which costs more delay than their lower
+resistance saves, because the trunk buffers are strong and their wires short
+(floorplan note).
 
-The port budgets count from the mean arrival at the block's registers, and
-the port registers lie within 17.3 ps of it at SS (sign-off, run 13). To
-balance the chip's tree, the integrator brings the edge to the ``clk`` pin
-earlier than to the chip registers that talk to the block, by the mean latency
-(374 ps at SS and 236 ps at FF), and likewise to ``pclk`` (333 and 217 ps). The
-timing views carry these delays in their arcs, so chip-level timing with the
-views needs no added latency. The tile's view states its own insertion delay
-on ``clk`` as a clock tree path, which the top's tree builder used.
+``make clock-tree`` reports the top's tree at SS after the tree stage, on
+placement estimates, and on the final database with the hand-off SPEF. The
+spread is the latest arrival less the earliest, each taken midway between early
+and late.
+
+.. list-table:: Top clock tree at SS, run 22
+   :header-rows: 1
+
+   * - Figure
+     - After the tree
+     - Final
+   * - top registers (4,780), mean and spread
+     - 387.4 ps, 51.0 ps
+     - 395.5 ps, 44.2 ps
+   * - port registers (965), mean and spread
+     - 381.0 ps, 16.2 ps
+     - 388.4 ps, 38.9 ps
+   * - trunk nets (142), wire capacitance
+     - 920.1 fF
+     - 1,056.5 fF
+   * - leaf nets (273), wire capacitance
+     - 1,137.2 fF
+     - 1,071.6 fF
+
+The port budgets count from the mean arrival at the block's registers. The
+port registers lie within 19.7 ps of it at SS on the final top (376.3 to
+415.2 ps against 395.5 ps). To balance the chip's tree, the integrator brings
+the edge to the ``clk`` pin earlier than to the chip registers that talk to the
+block, by the mean latency (395.5 ps at SS and 248.7 ps at FF), and likewise to
+``pclk`` (346.6 and 227.2 ps). The timing views carry these delays in their
+arcs, so chip-level timing with the views needs no added latency. The tile's
+view states its own insertion delay on ``clk`` as a clock tree path, which the
+top's tree builder used.
 
 Port timing
 ===========
@@ -453,6 +525,61 @@ ports of chains 0 to 7 count from ``core_clk``, and the APB ports and chain 8
 from ``apb_clk``. The resets are constrained as in mode func. ``scan_en`` is
 held at 0 in mode func and at 1 in mode shift, so no path from it is timed and
 the tester must hold it steady around every active clock edge.
+
+Because the minimum delays are 0, the block pads its own converter and
+pass-through inputs and its outputs for hold. A minimum input delay of D from
+the chip, or a minimum output delay of D (the chip's shortest path from the pin
+less its hold time), would let some of that padding go. The table is an
+estimate from ``make port-hold`` on run 22's final top. For each endpoint it
+takes the hold cells on the worst hold path, and counts how many of them, the
+smallest first, fit in the slack beyond the flow's 6 ps hold margin plus D. It
+sums cell delays along that path and does not rerun the repair. A cell on the
+worst paths of several endpoints counts for each of them, and the hold-cell
+count of the final top gives 1,443 distinct cells that pad these pins (480,
+802 and 161).
+
+.. list-table:: Hold cells that a minimum delay D from the chip would free (estimate, run 22)
+   :header-rows: 1
+
+   * - Ports
+     - Endpoints
+     - Hold cells on worst paths
+     - Worst hold slack
+     - D = 0
+     - D = 10 ps
+     - D = 20 ps
+     - D = 30 ps
+   * - converter input
+     - 193
+     - 618
+     - 32.8 ps
+     - 356
+     - 423
+     - 459
+     - 605
+   * - pass-through entry
+     - 257
+     - 803
+     - 46.1 ps
+     - 377
+     - 547
+     - 550
+     - 591
+   * - converter and pass-through outputs
+     - 514
+     - 183
+     - 14.5 ps
+     - 183
+     - 183
+     - 183
+     - 183
+
+The column D = 0 is padding that the final database no longer needs. The first
+hold repair runs on the global routes, and the cells that the routed paths turn
+out not to need are not taken out. Beyond that column, a minimum input delay of
+10 ps would free 237 more cells on the inputs, and one of 30 ps 463 more. The
+outputs need none of their padding, so a minimum output delay gains nothing
+there.
 
 The tile's budgets are the same in both modes, against ``core_clk`` at
 740.7 ps in mode func and 10 ns in mode shift. They are derived in the
@@ -555,37 +682,39 @@ bumps (floorplan note, Power grid). The block's budgets therefore take the
 whole 3%, and none of it is left to the chip. The chip must deliver the nominal supply at the bumps, and the drop in
 the package and the chip's own network counts against the chip's supply budget.
 
-.. list-table:: Static drop at the workload, TT (sign-off, run 13)
+.. list-table:: Static drop at the workload, TT (sign-off)
    :header-rows: 1
 
-   * - Rail
-     - Tile (budget 0.5%)
-     - Top (budget 2.5%)
-     - Sum
-   * - VDD
-     - 0.13% (0.92 mV)
-     - 1.31% (9.17 mV)
-     - 1.44%
-   * - VSS
-     - 0.13% (0.92 mV)
-     - 2.18% (15.2 mV)
-     - 2.31%
+   * - Level
+     - Budget
+     - Worst drop
+     - Run
+   * - tile
+     - 0.5%
+     - 0.13% (0.92 mV) on each rail
+     - 13
+   * - top
+     - 2.5%
+     - 1.19% VDD, 2.18% VSS
+     - 22
 
-The sum adds the worst points of the two levels and is an upper bound. It
-leaves 1.56% (VDD) and 0.69% (VSS) of the 3% unused. Both figures are
+The drops of the two levels add, and their sum is an upper bound, because the
+worst points of the tile and the top need not lie together. Both figures are
 estimates, because the SRAM power rests on the typical-only model and a fixed
-figure, so the chip should not count on that margin until the SRAMs are
-characterized. The top's worst VSS point is at the snapshot SRAMs on the east
-edge.
+figure, so the chip should not count on any part of the 3% that they leave
+unused until the SRAMs are characterized. In releases 1.0 and 1.1 the top's
+worst VSS point was at the snapshot SRAMs on the east edge.
 
 Power at the workload
 ---------------------
 
 The sign-off computes power at TT on the testbench's workload run (3,964 ns
-at 740.7 ps), with activity from a simulation without cell delays, so glitch
-power is left out.
+at 740.7 ps in release 1.0's testbench, 4,024 ns in the merged one), with
+activity from a simulation without cell delays, so glitch power is left out.
+The tile's column is from run 13 and the top's from run 22, where the tile
+reads 13.01 mW on the merged testbench's activity.
 
-.. list-table:: Power at the workload, TT, mW (sign-off, run 13)
+.. list-table:: Power at the workload, TT, mW (sign-off)
    :header-rows: 1
 
    * - Part
@@ -593,29 +722,29 @@ power is left out.
      - Top
    * - clock tree
      - 1.7
-     - 6.7
+     - 6.6
    * - registers
      - 5.9
-     - 12.6
+     - 12.7
    * - combinational cells
      - 5.4
-     - 23.3
+     - 22.2
    * - 16 tiles at 13.0 mW
      -
-     - 208.0
+     - 208.2
    * - 11 SRAMs
      -
      - 63.0
    * - total
      - 13.0
-     - 313.6
+     - 312.7
 
 The SRAM figure is the sum of the power that the kit's typical model gives at
 the workload's activity (29.4 mW in the eight snapshot SRAMs and 0.6 mW in the
 three capture SRAMs) and the 3 mW per SRAM that the requirements set for the
 IR analysis (33.0 mW). The top's total is therefore an estimate and, since
-both parts count the SRAMs, likely a high one. It draws about 0.45 A from VDD
-at 0.7 V.
+both parts count the SRAMs, likely a high one. In release 1.1 the total of
+314.0 mW drew about 0.45 A from VDD at 0.7 V.
 
 Floorplan and routing
 =====================
@@ -646,22 +775,33 @@ mixes clock domains or ends on a synchronizer's first stage. Top chain ``j``
 (0 to 7) runs from ``scan_in[j]`` through the four chains of tile ``2j``, then
 those of tile ``2j+1``, and then through a share of the top's own
 ``core_clk`` flops to ``scan_out[j]``. Chain 8 holds the 98 APB-domain flops.
-When the chains were stitched, the top's ``core_clk`` flops were cut into eight
-strips of equal count from west to east, chain ``j`` taking strip ``j``. The
-table gives where they lie after placement. The tables are generated from the
-routed layouts (``make scan-table``) by following each scan input flop by
-flop.
+
+From release 1.2 the top's flops of each chain are ordered after the clock tree
+is built, by clock leaf. The flops of one leaf buffer follow each other, and
+the groups follow the clock tree depth first, so a link crosses leaves only
+between groups and mostly from a later leaf to an earlier one. A
+synchronizer's second stage follows its first. The order is a result of the
+layout and changes with it, so the hand-off lists it in
+``tsc_top/tsc_top_scan_order.txt``: every chain in shift order from its scan
+input, the tile chains by name, then each top flop with its clock leaf. The
+first flop of chain 8 is now ``u_apb.scratch[18]`` (``u_prst_sync.sync1`` in
+releases 1.0 and 1.1).
+
+The tables are generated from the routed layouts (``make scan-table``) by
+following each scan input flop by flop. The column of leaf groups counts the
+runs of one leaf along the chain against the leaves that the chain reaches.
+Chain 2 has two more runs than leaves, because two of its synchronizers have
+their second stage on another leaf than the first.
 
 .. include:: scan_chains.rst
 
-The table is generated from release 1.1's top. The longest chain has 4,942
-flops (4,928 in release 1.0), so a full load takes 4,942 shift cycles,
-49.4 us at 10 ns. The ECO inserted each new flop after the nearest core-domain
-flop of a chain. Each flop passes its ``QN`` output to the next flop's
-``SI``, so the shift data is inverted at every stage. A scan shift through
-every chain passes in simulation at both levels (run 13). Each of the tile's
-four chains runs up and back down one quarter of its width, with its ports on
-M3 on the south edge of that quarter.
+The longest chain has 4,933 flops (4,942 in release 1.1 and 4,928 in release
+1.0), so a full load takes 4,933 shift cycles, 49.3 us at 10 ns. Each flop
+passes its ``QN`` output to the next flop's ``SI``, so the shift data is
+inverted at every stage. A scan shift through every chain passes in
+simulation at both levels on run 22's layouts. Each of the tile's four chains
+runs up and back down one quarter of its width, with its ports on M3 on the
+south edge of that quarter.
 
 Limits
 ======
@@ -691,8 +831,8 @@ Other limits
 ------------
 
 - The sign-off's design rule deck ran on the windows that the sign-off command
-  drew (173 of 861 at the top, 36 of 50 in the tile), not on the whole die.
-  The chip's own check covers the rest.
+  drew (36 of 50 in the tile, and 173 of 861 on release 1.0's top), not on the
+  whole die. The chip's own check covers the rest.
 - In mode func the unread ``paddr[1:0]`` and the first stage of each scan
   chain are unconstrained endpoints, because the scan inputs are false paths
   there. Mode shift times the chains.

@@ -546,6 +546,13 @@ balanced tree serves the port registers and the rest, so the insertion delay
 does not eat into the port budgets; the integration notes give the insertion
 delay at the ports.
 
+The SRAM clock pins are balanced with the top's registers, like every other
+sink. The SRAMs ask 50 ps of hold on their inputs, which the layout pads with
+delay cells. SRAM clock pins one buffer up the tree were tried in release 1.2
+and left the write data of a capture SRAM at +18.7 ps of setup at SS against
++77.5 ps balanced, while they saved only 29 delay cells, so the arrival stays
+balanced.
+
 Clock gating
 ------------
 
@@ -629,3 +636,12 @@ and then through a share of the top's core-domain flops. Chain 8 holds the
 APB-domain flops. No chain mixes clock domains or ends on a synchronizer's
 first stage. The scan ports stand in the RTL with their outputs tied low, and
 the flow stitches the chains after placement.
+
+From release 1.2 the top's flops of each chain are ordered once the clock
+tree is built. The flops of one clock leaf buffer are consecutive, the groups
+follow the clock tree depth first, so that a link crosses leaves only between
+groups and mostly from a later leaf to an earlier one, and a synchronizer's
+second stage follows its first. Each chain keeps its set of flops, so chains
+0 to 7 stay within 1% of each other in length, and chain 8 holds the 98
+APB-domain flops. The order is a result of the layout. The integration notes
+list it.

@@ -211,3 +211,23 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as runs 15 and 18
      - ``19-release-1.1.rst``
+   * - 21
+     - top
+     - hold-cell count on releases 1.0 and 1.1 (4,209 and 4,239 cells, 1,577 and 1,592 on scan links)
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 4,406.7 (release 1.1)
+     - ``21-hold-baseline.rst``
+   * - 22
+     - all
+     - release 1.2: top rebuilt from the merged source with the scan order by clock leaf, the trunk rule and hold repair with HB2 to HB4 after global routing (eight attempts); ``make signoff``: tile and top SIGNOFF PASS, every goal met (2,251 hold cells, 48 on scan links); hand-off timed within 0.08 ps
+     - tile +56.4, top +37.8 (sign-off); flat check SS +35.8
+     - 0
+     - tile +6.4, top +7.1 (sign-off, FF); flat check FF +3.0
+     - 0
+     - 0
+     - 4,309.2
+     - ``22-respin.rst``

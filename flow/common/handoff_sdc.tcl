@@ -8,12 +8,32 @@ foreach lib [concat [kit_libs $::env(CORNER)] $::env(MACRO_LIBS)] { read_liberty
 read_spef $::env(SPEF)
 
 # REFERENCE REGISTERS
-# On the routed database the helper picks, for each clock, the register nearest the mean clock arrival at
-# this corner, as the sign-off does.
+# Otherwise, on the routed database the helper picks, for each clock, the register nearest the mean clock
+# arrival at this corner, as the sign-off does.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+# Where the sign-off's effective constraints of this mode and corner are given, the hand-off names the registers
+# that the sign-off's own session picked. Near the mean many registers lie within a picosecond, and the two
+# sessions' picks differed by 1.7 ps of arrival on release 1.2's top.
+set signoff_references {}
+if {[info exists ::env(SIGNOFF_SDC)] && $::env(SIGNOFF_SDC) ne ""} {
+  if {![file readable $::env(SIGNOFF_SDC)]} { error "missing input $::env(SIGNOFF_SDC)" }
+  set file [open $::env(SIGNOFF_SDC)]
+  foreach line [split [read $file] \n] {
+    if {![regexp {clock \[get_clocks \{(\S+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} continue
+    if {[dict exists $signoff_references $clock] && [dict get $signoff_references $clock] ne $pin} {
+      error "the sign-off names two reference registers for $clock"
+    }
+    dict set signoff_references $clock $pin
+  }
+  close $file
+}
 proc reference_pin {clock} {
+  if {[llength $::signoff_references]} {
+    if {![dict exists $::signoff_references $clock]} { error "the sign-off's constraints name no reference register for $clock" }
+    return [dict get $::signoff_references $clock]
+  }
   set words [at_mean_arrival $clock]
   set at [lsearch -exact $words -reference_pin]
   if {$at < 0} { error "no reference register for $clock" }
