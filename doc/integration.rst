@@ -14,7 +14,8 @@ The ports and registers are specified in the interface specification, and the
 floorplan, grid and budgets are derived in the floorplan note (Floorplan,
 clocking and budgets). The top's figures below come from run 22, which built
 the layout of release 1.2 (commit ``4cae845``) and signed it off. The release
-run, which repeats it under the release bars, will be run 23. The tile is
+run at commit ``d5401b2``, run 23, repeats it under the release bars with the
+same layouts. The tile is
 release 1.0's, so its figures are still those of run 13, whose layouts are
 byte for byte the same in runs 12 to 14.
 
@@ -33,7 +34,8 @@ is retired. For the chip:
   the port budgets (minimum delays 0), the locked limits and the names of
   clocks, modes, ports and scan chains are those of releases 1.0 and 1.1. The
   top's abstract from run 22 is byte for byte release 1.0's.
-- The tile is release 1.0's, byte for byte, with the same views.
+- The tile is release 1.0's: its routed layout is byte for byte the same,
+  and so are its abstract, netlist and Liberty.
 - The top has a new layout, so its GDS, netlist, SPEF, Liberty and constraints
   are new. They are back in the hand-off's ``tsc_top/`` folder under the name
   ``tsc_top``, and the folder ``tsc_top_eco1/`` is gone.
@@ -96,10 +98,12 @@ Manifest
 --------
 
 Every file below is built by ``make release`` at the release 1.2 commit
-(run 23 in the run records), and ``SHA256SUMS`` in the hand-off
+``d5401b2`` (run 23 in the run records), and ``SHA256SUMS`` in the hand-off
 folder holds their checksums. A copy of that file from run 23 is kept with its
-run record. The tile's layout, views and constraints have the checksums of
-release 1.0 (run 15). Views marked as estimates time paths through the SRAMs,
+run record. The tile's abstract, netlist and Liberty have the checksums of
+release 1.0 (run 15). Its GDS and SPEF differ only in the date that their
+writers stamp in, and its constraints name the sign-off's reference register
+(Constraints), so their checksums differ. Views marked as estimates time paths through the SRAMs,
 whose kit model is typical only.
 
 .. list-table::

@@ -6,8 +6,10 @@ Release 1.2 rebuilds the top from its RTL with release 1.1's function in the
 source, orders the top's scan chains by clock leaf and routes the clock trunks
 on a rule of their own. The tile, the pins, the outline, the power grid, the
 bumps, the port budgets and every name are those of release 1.0, and the
-function is release 1.1's. Release 1.2 is the commit that adds these notes, and
-the record of its release run (run 23) names it.
+function is release 1.1's. Release 1.2 is commit ``d5401b2``. Run 23,
+``make release`` from a fresh clone at it, ended SIGNOFF PASS for the tile and
+the top under the release bars with every own check passing, run 22's
+layouts byte for byte, and the hand-off timed alone within 0.08 ps.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: in a fresh clone,
 ``git checkout 603e3c9`` (release 1.0) or ``git checkout 2cf6b48`` (release

@@ -231,3 +231,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - 4,309.2
      - ``22-respin.rst``
+   * - 23
+     - all
+     - release 1.2: ``make release`` from a fresh clone at commit ``d5401b2``: tile and top SIGNOFF PASS under the release bars with run 22's DEFs; hand-off timed within 0.08 ps; CI 32 of 32 steps beside it
+     - tile +56.4, top +37.8 (sign-off)
+     - 0
+     - tile +6.4, top +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - as run 22
+     - ``23-release-1.2.rst``

@@ -19,9 +19,9 @@ by unit.
 
 ## Status
 
-**Release 1.2 is the commit that lands these figures, signed off at both
-levels** (run 22, `make signoff`; its release run from a fresh clone is run
-23). It rebuilds the top from the merged source, which holds release 1.1's
+**Release 1.2 is commit `d5401b2`, signed off at both levels under the
+release bars** (run 23, `make release` from a fresh clone, 4,389 s, with run
+22's layouts and figures; the hand-off timed alone within 0.08 ps). It rebuilds the top from the merged source, which holds release 1.1's
 function, orders the top's scan chains by clock leaf after the clock tree, and
 routes the clock trunks on a rule of their own. The tile, pins, outline, grid,
 bumps and budgets are release 1.0's. Every goal of the release is met: 2,251
@@ -86,19 +86,19 @@ Closed:
   ordered by clock leaf and the clock trunks on their own rule: every goal
   met (hold cells 2,251 with 48 on scan links, cell area 4,309.2 um2, power
   312.7 mW, setup +37.8 ps, hold +7.1 ps), and the whole sign-off of both
-  levels passing (run 22), with the scan shift through every chain in the new
+  levels passing (run 22, and under the release bars in run 23), with the scan shift through every chain in the new
   order, four-state reset, flat timing, stage slack, fanout, floorplan and
   scan (chains of one clock domain within 1%), pass-through, hold-cell count
   and latency checks passing.
-- The tile of release 1.0, byte for byte (routed DEF `e5de05e9...`), with its
-  views.
+- The tile of release 1.0, byte for byte (routed DEF `e5de05e9...`), with the
+  same abstract, netlist and Liberty.
 - Hand-off (`make handoff`): GDS, LEF, netlist, SPEF, Liberty for SS, TT and FF
   and standalone constraints for both modes, of the tile and the top, and the
   top's scan order. Timed alone, it gives the sign-off's slacks within
   0.08 ps (run 22).
-- `make ci` in a fresh clone with an empty home folder at commit `2fe644d`:
-  32 of 32 steps passed in 1,169 s, with the top's routed DEF equal to run
-  22's and the equivalence of both final netlists proved.
+- `make ci` in a fresh clone with an empty home folder at the release commit
+  `d5401b2`, beside run 23: 32 of 32 steps passed in 1,072 s, with the routed
+  DEFs equal to run 22's and the equivalence of both final netlists proved.
 - The route thread setting of the Makefile, which never reached the stage
   commands, is gone: every stage runs on `THREADS`.
 
