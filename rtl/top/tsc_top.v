@@ -345,8 +345,8 @@ tsc_core_regs #(
 // SCAN
 
 // Each top chain runs through the four chains of two neighbouring tiles.
-// A chain without tiles passes straight through, and chain 8 is tied low
-// until the flow stitches it through the APB flops.
+// A chain without tiles and chain 8 are tied low until the flow stitches
+// them through the top's flops.
 genvar chain;
 generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_tile_chain
@@ -367,7 +367,7 @@ generate
             assign scan_out[chain] = tile_scan_out[4*(2*chain)+3];
         end
         else begin : g_no_tile
-            assign scan_out[chain] = scan_in[chain];
+            assign scan_out[chain] = 1'b0;
         end
     end
 endgenerate

@@ -945,6 +945,44 @@ task test_datapath;
     end
 endtask
 
+// TEST: SCAN PORTS IN FUNCTIONAL MODE
+
+// The scan ports stand in the RTL with their outputs tied low, so scan_out stays zero on every chain however
+// scan_in moves, at every LANES.
+task test_scan;
+    integer step;
+    integer pattern_seed;
+    reg     outputs_low;
+    begin
+        begin_test("scan");
+        pattern_seed = 7;
+        scan_en = 1'b0;
+        outputs_low = 1'b1;
+        for (step = 0; step < 40; step = step + 1) begin
+            @(negedge clk);
+            case (step)
+                0:       scan_in = 9'h199;
+                1:       scan_in = 9'h1ff;
+                2:       scan_in = 9'h000;
+                default: scan_in = (step < 20) ? 9'd1 << (step % 9) : $random(pattern_seed);
+            endcase
+            #1;
+            if (scan_out !== 9'd0) begin
+                if (outputs_low)
+                    $display("  scan_in %h gives scan_out %h", scan_in, scan_out);
+                outputs_low = 1'b0;
+            end
+            @(posedge clk);
+            #1;
+            if (scan_out !== 9'd0)
+                outputs_low = 1'b0;
+        end
+        scan_in = 9'd0;
+        check(outputs_low, "scan outputs low while scan_in moves");
+        end_test("scan");
+    end
+endtask
+
 // SEQUENCE
 
 reg [255:0] selected;
@@ -960,6 +998,8 @@ initial begin
 
     if (selected == "all" || selected == "datapath")
         test_datapath;
+    if (selected == "all" || selected == "scan")
+        test_scan;
     if (selected == "all" || selected == "apb")
         test_apb;
     if (selected == "all" || selected == "regs")
