@@ -43,7 +43,8 @@ if {$tree} { set_propagated_clock [all_clocks] }
 read_wires
 
 # WORST SLACK BY STAGE
-# Endpoints are the D pins of the registers, grouped by the stage word that leads each register's name.
+# Endpoints are the D pins of the registers, grouped by the stage name, digit included, that leads each
+# register's name.
 set worst {}
 set counts {}
 set others {}
@@ -52,37 +53,44 @@ foreach pin [all_registers -data_pins] {
   set slack [get_property $pin slack_max]
   if {$slack eq "" || $slack > 1e20} continue
   set name [plain [get_full_name [$pin instance]]]
-  set group [lindex [regexp -inline {^[a-z]*} [lindex [split $name ./] end]] 0]
-  if {[dict exists $stage_aliases $group]} { set group [dict get $stage_aliases $group] }
-  if {$group ni $stage_groups} {
+  set stage [lindex [regexp -inline {^[a-z]+[0-9]*} [lindex [split $name ./] end]] 0]
+  if {$stage ni $stage_names && $stage ni $stage_port_loaded} {
     lappend others $name
     continue
   }
-  dict incr counts $group
-  if {![dict exists $worst $group] || $slack < [lindex [dict get $worst $group] 0]} {
-    dict set worst $group [list $slack $name]
+  dict incr counts $stage
+  if {![dict exists $worst $stage] || $slack < [lindex [dict get $worst $stage] 0]} {
+    dict set worst $stage [list $slack $name]
   }
 }
 
+# REPORT
 puts [format "  %-6s %9s %9s  %s" stage endpoints "slack ps" "worst endpoint"]
 set problems {}
 set slacks {}
-foreach group $stage_groups {
-  if {![dict exists $worst $group]} {
-    puts [format "  %-6s %9d %9s" $group 0 -]
-    lappend problems "no timed endpoint in stage $group"
+foreach stage [concat $stage_names $stage_port_loaded] {
+  if {$stage eq [lindex $stage_port_loaded 0]} { puts "  loaded from the ports, outside the band:" }
+  if {![dict exists $worst $stage]} {
+    puts [format "  %-6s %9d %9s" $stage 0 -]
+    lappend problems "no timed endpoint in stage $stage"
     continue
   }
-  lassign [dict get $worst $group] slack name
-  puts [format "  %-6s %9d %9.1f  %s" $group [dict get $counts $group] $slack $name]
-  lappend slacks $slack
+  lassign [dict get $worst $stage] slack name
+  puts [format "  %-6s %9d %9.1f  %s" $stage [dict get $counts $stage] $slack $name]
+  if {$stage in $stage_names} { lappend slacks [list $slack $stage] }
 }
 if {[llength $others]} { lappend problems "[llength $others] registers outside the stages, first [lindex $others 0]" }
 
 # VERDICT
 if {![llength $slacks]} { verdict stage_slack 0 - "no timed register endpoints ($wires)" }
-set spread [expr {[tcl::mathfunc::max {*}$slacks] - [tcl::mathfunc::min {*}$slacks]}]
-if {$spread > $stage_spread_max_ps} { lappend problems [format "worst slacks spread over %.1f ps, more than %.0f" $spread $stage_spread_max_ps] }
+set slacks [lsort -real -index 0 $slacks]
+lassign [lindex $slacks 0] low low_stage
+lassign [lindex $slacks end] high high_stage
+set spread [expr {$high - $low}]
+if {$spread > $stage_spread_max_ps} {
+  lappend problems [format "worst slacks spread over %.1f ps, more than %.0f (%s %.1f to %s %.1f)" \
+    $spread $stage_spread_max_ps $low_stage $low $high_stage $high]
+}
 verdict stage_slack [expr {![llength $problems]}] [format "%.1fps" $spread] \
-  [expr {[llength $problems] ? [join $problems "; "] : [format "worst slacks %.1f to %.1f ps (%s, %s clocks)" \
-    [tcl::mathfunc::min {*}$slacks] [tcl::mathfunc::max {*}$slacks] $wires [expr {$tree ? "propagated" : "ideal"}]]}]
+  [expr {[llength $problems] ? [join $problems "; "] : [format "worst slacks of %d stages %.1f to %.1f ps (%s, %s clocks)" \
+    [llength $slacks] $low $high $wires [expr {$tree ? "propagated" : "ideal"}]]}]

@@ -42,8 +42,10 @@ set fanout_registers {
 }
 
 # STAGE SLACK
-set stage_groups {win hb sub mul sum out}
-set stage_aliases {coef mul}
+# The stages of the specification's tile table, in pipeline order. The coefficient registers load from the
+# tile's ports, so their row is reported outside the band.
+set stage_names {win hb1 hb2 sub1 sub2 mul1 mul2 mul3 sum1 sum2 sum3 sum4 out}
+set stage_port_loaded {coef}
 set stage_spread_max_ps 150.0
 
 # PASS-THROUGH

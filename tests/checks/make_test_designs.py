@@ -132,7 +132,8 @@ def tile():
         layer = "M5" if name == "clk" or index % 2 else "M3"
         design.pin(name, direction, layer, 1000 + index * step, 19, 9 if layer == "M3" else 12, 19)
 
-    stages = ["win_q", "hb1_a", "sub1_d", "mul1_p", "sum1_s", "out_q"]
+    stages = ["win_q", "hb1_a", "hb2_a", "sub1_d", "sub2_d", "mul1_p", "mul2_p", "mul3_p", "sum1_s", "sum2_s",
+              "sum3_s", "sum4_s", "out_q"]
     for lane in range(4):
         chain = f"scan_in[{lane}]"
         data = f"win_data[{lane}]"

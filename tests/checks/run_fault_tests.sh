@@ -121,7 +121,7 @@ EOF
 run plain_flop fail 'hb1_a[0]$_DFF_P_ is a DFFHQNx1_ASAP7_75t_L' $floorplan tsc_tile $work/plain_flop.def place $settings
 {
   for lane in 0 1 2 3; do
-    for register in win_q hb1_a sub1_d mul1_p sum1_s out_q; do echo "term '$register[$lane]\$_DFF_P_' SI -"; done
+    for register in win_q hb1_a hb2_a sub1_d sub2_d mul1_p mul2_p mul3_p sum1_s sum2_s sum3_s sum4_s out_q; do echo "term '$register[$lane]\$_DFF_P_' SI -"; done
     echo "term 'coef_shadow[$lane]\$_DFFE_PP_' SI -"
     echo "term 'coef_active[$lane]\$_DFFE_PP_' SI -"
     echo "term 'coef_active[$lane]\$_DFFE_PP_' QN coef_active_${lane}_qn"
@@ -137,7 +137,7 @@ term coef_active[3]$_DFFE_PP_ SI moved_chain_net
 term coef_active[3]$_DFFE_PP_ QN scan_out[2]
 term coef_shadow[3]$_DFFE_PP_ QN scan_out[3]
 EOF
-run chains_unbalanced fail "chains on clk differ by 28.6%" $floorplan tsc_tile $work/unbalanced.def place $settings
+run chains_unbalanced fail "chains on clk differ by 14.3%" $floorplan tsc_tile $work/unbalanced.def place $settings
 bad tile_sync_end $tile <<< "rename coef_active[1]\$_DFFE_PP_ u_tx.u_sync.sync_stage1\$_DFF_P_"
 run chain_ends_on_sync fail "chain 1 ends on synchronizer stage u_tx.u_sync.sync_stage1" $floorplan tsc_tile $work/tile_sync_end.def place $settings
 bad top_reset_sync_end $top <<< "rename u_apb.prdata[0]\$_DFFE_PP_ u_prst_sync.sync1\$_DFF_P_"
@@ -171,7 +171,7 @@ run top_prestitch_good pass "" $floorplan tsc_top $work/top_unstitched.def prest
 run vt_tile_good pass "" $checks/check_vt.tcl tsc_tile $tile
 run vt_top_good pass "" $checks/check_vt.tcl tsc_top $top
 sed '/^COMPONENTS/,/^END COMPONENTS/ s/INVx1_ASAP7_75t_L/INVx1_ASAP7_75t_SL/' $tile > $work/tile_slvt.def
-run vt_too_much_slvt fail "SLVT of 68 cells in tsc_tile, at most 32% allowed" $checks/check_vt.tcl tsc_tile $work/tile_slvt.def
+run vt_too_much_slvt fail "SLVT of 124 cells in tsc_tile, at most 32% allowed" $checks/check_vt.tcl tsc_tile $work/tile_slvt.def
 run vt_missing_def fail "missing input" $checks/check_vt.tcl tsc_tile $work/nothing.def
 
 # FANOUT
@@ -188,21 +188,40 @@ EOF
 run fanout_no_register fail "no register of tsc_tile matches" $checks/check_fanout.tcl tsc_tile $work/no_coefficients.def placed
 
 # STAGE SLACK
+# slow_chain CELLS NET REGISTER PIN: a chain of inverters from NET into the register's pin.
+slow_chain() {
+  local net=$2 cell prefix=slow_${3%%[*}
+  for cell in $(seq 1 $1); do
+    echo "add-cell ${prefix}_$cell INVx1_ASAP7_75t_L $((10000 + (cell % 20) * 300)) $((40000 + slow_row * 270))"
+    echo "term ${prefix}_$cell A $net"
+    net=${prefix}_net_$cell
+    echo "term ${prefix}_$cell Y $net"
+    if [ $((cell % 20)) = 19 ]; then slow_row=$((slow_row + 1)); fi
+  done
+  echo "term '$3' $4 $net"
+  slow_row=$((slow_row + 1))
+}
 sdc=tests/checks/test_tile.sdc
 run slack_good pass "" $checks/check_stage_slack.tcl $tile $sdc
-{
-  net=sub1_d_0_d
-  for stage in $(seq 1 40); do
-    echo "add-cell slow_$stage INVx1_ASAP7_75t_L $((10000 + (stage % 20) * 300)) $((40000 + (stage / 20) * 270))"
-    echo "term slow_$stage A $net"
-    net=slow_net_$stage
-    echo "term slow_$stage Y $net"
-  done
-  echo "term 'mul1_p[0]\$_DFF_P_' D $net"
-} | bad slow_mul $tile
+slow_row=0
+slow_chain 40 sub2_d_0_d 'mul1_p[0]$_DFF_P_' D | bad slow_mul $tile
 run slack_spread fail "worst slacks spread over" $checks/check_stage_slack.tcl $work/slow_mul.def $sdc
+# Every stage but sum2 is slowed alike, so sum2 alone lies above the band while the worst of sum1 to sum4
+# stays with the rest.
+{
+  slow_row=0
+  previous='win_data[0]'
+  for stage in win_q hb1_a hb2_a sub1_d sub2_d mul1_p mul2_p mul3_p sum1_s sum2_s sum3_s sum4_s out_q; do
+    if [ $stage != sum2_s ]; then slow_chain 40 "$previous" "$stage[0]\$_DFF_P_" D; fi
+    previous=${stage}_0_d
+  done
+} | bad slow_but_sum2 $tile
+run slack_one_stage_above fail "to sum2" $checks/check_stage_slack.tcl $work/slow_but_sum2.def $sdc
+slow_row=0
+slow_chain 40 'coef_data[0]' 'coef_shadow[0]$_DFFE_PP_' D | bad slow_coefficient $tile
+run slack_coefficient_outside pass "" $checks/check_stage_slack.tcl $work/slow_coefficient.def $sdc
 bad no_sub_stage $tile <<< "rename sub1_d tmp1_d"
-run slack_missing_stage fail "no timed endpoint in stage sub" $checks/check_stage_slack.tcl $work/no_sub_stage.def $sdc
+run slack_missing_stage fail "no timed endpoint in stage sub1" $checks/check_stage_slack.tcl $work/no_sub_stage.def $sdc
 run slack_missing_sdc fail "missing input" $checks/check_stage_slack.tcl $tile $work/nothing.sdc
 run slack_missing_spef fail "missing input" $checks/check_stage_slack.tcl $tile $sdc $work/nothing.spef
 bad clock_buffer $tile <<EOF
