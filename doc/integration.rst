@@ -615,7 +615,9 @@ Resets
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
 active low and asynchronous at the pins, and each passes a two-flop
 synchronizer inside, so they may be driven from any clock or none. The clocks
-must run while a reset is asserted.
+must run while a reset is asserted. Outside reset, ``pclk`` may stop between
+transfers, and ``clk`` may stop while no access to a core-domain register is
+in progress; such an access needs ``clk``.
 
 .. list-table::
    :header-rows: 1

@@ -144,6 +144,9 @@ is 1. ``paddr``, ``pwrite`` and ``pwdata`` must be stable from the setup phase
 to the end of the access phase. A transfer completes at the rising ``pclk`` edge
 where ``psel``, ``penable`` and ``pready`` are all 1; ``prdata`` and
 ``pslverr`` are valid in that cycle. ``pready`` is low outside an access phase.
+From ``presetn`` falling until the APB side acts in reset, the block may still
+complete an abandoned transfer, so ``pready``, ``pslverr`` and ``prdata`` can
+show it with ``psel`` low in those cycles.
 
 Register map
 ============
@@ -230,10 +233,12 @@ Register map
      - 0
      - 24:0 correlator result ``R_K`` of the last usable bank, sign-extended
 
-Unused bits read as zero and ignore writes. ``WORD`` values 6 and 7 read as
-zero data and advance to word 0 of the next vector. An address that the map
-does not list, or ``SKEW`` and ``CORR`` entries at ``K >= LANES``, completes
-at once with ``pslverr = 1`` and no effect. A write to a read-only register
+Unused bits read as zero and ignore writes. A vector has ``12 x LANES / 32``
+words, rounded up (six at ``LANES`` = 16). Words beyond the last read as zero,
+and a read of the last word or of any ``WORD`` value beyond it advances to word
+0 of the next vector. An address that the map does not list, or ``SKEW`` and
+``CORR`` entries at ``K >= LANES``, completes at once with ``pslverr = 1``,
+``prdata = 0`` and no effect. A write to a read-only register
 is ignored and completes without error (``ID``, ``STATUS``, ``LOOP_STATUS``,
 ``CAP_DATA``, ``CORR``).
 
@@ -280,7 +285,8 @@ Outcomes where requests meet
        which case it completes without error with read data from before the
        reset
    * - APB reset during a core-domain access
-     - the transfer is abandoned; a write may or may not have been performed
+     - the transfer is abandoned; a write may or may not have been performed,
+       and never after the APB side leaves reset
 
 Tile ports
 ==========

@@ -364,15 +364,20 @@ A write of 1 to ``CAP_CTRL.ARM`` while no capture runs starts a capture: the
 256 vectors that ``in_reg`` loads at the 256 edges after the write is performed
 in the core go into the three capture SRAMs at addresses 0 to 255. SRAM ``i``
 holds bits ``64i+63:64i`` of the vector. Invalid cycles store the zeros that
-``in_reg`` holds. The capture then stops and ``CAP_CTRL.DONE`` is set. An arm
-while a capture runs is ignored.
+``in_reg`` holds. With the arm performed at edge ``u``, the capture runs until
+edge ``u + 257``, where the SRAMs take the last vector and ``CAP_CTRL.DONE`` is
+set. An access performed at edges ``u + 1`` to ``u + 257`` reads
+``CAP_CTRL.BUSY = 1``, an arm there is ignored and a ``CAP_DATA`` read there is
+refused.
 
 Readback goes through ``CAP_ADDR`` and ``CAP_DATA``. ``CAP_DATA`` returns word
-``CAP_ADDR.WORD`` (bits ``32w+31:32w``, ``w`` from 0 to 5) of vector
-``CAP_ADDR.VECTOR``, and each read of ``CAP_DATA`` advances ``CAP_ADDR`` to the
-next word, then to word 0 of the next vector, wrapping after vector 255. A read
-of ``CAP_DATA`` while a capture runs completes with ``pslverr = 1``, returns
-zero and leaves ``CAP_ADDR`` unchanged, because the SRAMs are being written.
+``CAP_ADDR.WORD`` (bits ``32w+31:32w``) of vector ``CAP_ADDR.VECTOR``, and each
+read of ``CAP_DATA`` advances ``CAP_ADDR`` to the next word, wrapping after
+vector 255. A vector has ``12 x LANES / 32`` words, rounded up (six at
+``LANES`` = 16). Words beyond the last read as zero, and a read of the last
+word or of any ``WORD`` value beyond it advances to word 0 of the next vector.
+A refused read of ``CAP_DATA`` completes with ``pslverr = 1``, returns zero and
+leaves ``CAP_ADDR`` unchanged, because the SRAMs are being written.
 
 Snapshot banks
 --------------
@@ -384,7 +389,7 @@ belongs to period ``p = floor(j / 256)`` and is written, with its
 bank is four SRAMs: SRAM ``i`` holds output samples ``4i`` to ``4i+3``.
 
 Bank ``p`` is usable when every one of its 256 vectors had ``ddc_valid = 1``
-and ``CTRL.LOOP_EN`` was 1 at every one of those 256 edges.
+and ``CTRL.LOOP_EN``, as it stood before each of those 256 edges, was 1.
 
 Correlator
 ----------
@@ -407,9 +412,10 @@ needs 24 bits; we keep 25 bits.
 LMS update
 ----------
 
-At edge ``E0 + 256(p+2) + 32``, if bank ``p`` is usable, the correlator results
-are stored in ``CORR[K]``, ``LOOP_STATUS.UPDATES`` increments and every skew
-moves:
+At edge ``E0 + 256(p+2) + 32`` bank ``p`` is judged whether or not the loop is
+on, and ``LOOP_STATUS.LAST_OK`` takes the verdict. If bank ``p`` is usable, the
+correlator results are stored in ``CORR[K]``, ``LOOP_STATUS.UPDATES``
+increments and every skew moves:
 
 ``q_K = R_K >>> STEP`` (arithmetic shift, rounding towards minus infinity, with
 ``STEP`` as it stands after edge ``E0 + 256(p+2) + 12``, because the increments
@@ -422,7 +428,8 @@ A channel ``K`` that is still late after correction narrows the spacing to
 update raises ``s_K``. The sum of
 the updates is exactly zero because each ``q`` enters twice with opposite signs,
 so the mean skew stays where it is, zero after reset, unless a skew saturates or
-is overridden. When bank ``p`` is not usable nothing changes.
+is overridden. When bank ``p`` is not usable, the skews, ``CORR`` and
+``UPDATES`` stay as they are.
 
 An APB write to ``SKEW[K]`` (override) performed at the same edge as an update
 wins for that channel; the other channels take the update.
@@ -507,9 +514,10 @@ stable ``STEP`` for a full-scale tone (``A = 32752``).
      - up to pi
      - 10
 
-``STEP`` resets to 12, which leaves a factor of four to the bound for every input at or below
-full scale.
-A smaller input allows a smaller ``STEP`` in proportion.
+``STEP`` resets to 12, which keeps the loop stable, with a factor of four to
+the bound, for every input at or below full scale. A smaller input allows a
+smaller ``STEP`` in proportion. Stability says nothing of where the loop
+settles (Limits of the estimate).
 
 Clocks
 ======
@@ -532,7 +540,9 @@ Clocks
 
 The two clocks are asynchronous. Every crossing goes through a two-flop
 synchronizer wrapper (``tsc_sync``) or is data held stable under a synchronized
-handshake.
+handshake. Outside reset, ``pclk`` may stop between transfers, and ``clk`` may
+stop while no access to a core-domain register is in progress; such an access
+needs ``clk``.
 
 Clock tree
 ----------
@@ -619,11 +629,12 @@ the next one.
   error, with read data from before the reset. A write so completed was
   carried out, and the reset then clears it.
 - After ``presetn`` the APB side waits for the acknowledge to fall before it
-  raises a new request, so the first access after an APB reset may take extra
-  wait states.
+  raises a new request. The first access after an APB reset therefore waits
+  longer than the others, and stays within the bound below.
 
-With the core out of reset and no handshake pending, an access to a
-core-domain register completes in at most 8 ``pclk`` cycles of wait state.
+At the rated clocks, an access to a core-domain register that begins with the
+core out of reset completes in at most 8 ``pclk`` cycles of wait state,
+back-to-back accesses and the first access after an APB reset included.
 Accesses to APB-domain registers complete with no wait state.
 
 Scan
