@@ -242,18 +242,30 @@ view carries the fast clock-to-output and no driver delay is counted twice.
 Reports
 -------
 
-The stage slack report gives the worst setup slack of each tile pipeline
-stage at SS on the routed tile:
+The stage slack report gives the worst setup slack of each of the thirteen
+stages of the tile pipeline at SS on the routed tile (DEF ``e5de05e9...``).
+The requirements bound the spread of these thirteen figures to a 150 ps band;
+it is 100.4 ps. The coefficient registers load from the tile's ports and are
+listed outside the band.
 
 .. code-block:: text
 
     stage  endpoints  slack ps  worst endpoint
     win          132     121.3  win_samples[67]$_DFF_P_
-    hb           348      56.4  u_halfband.g_midpoint[0].hb1_inner[22]$_DFF_P_
-    sub          251      58.0  u_subfilter.sub2_d2[38]$_DFF_P_
-    mul         1205      61.6  u_coef.coef_shadow_c3[22]$_DFFE_PP_
-    sum          215      69.4  u_output.sum4_quotient[19]$_DFF_P_
+    hb1          212      56.4  u_halfband.g_midpoint[0].hb1_inner[22]$_DFF_P_
+    hb2          136      62.6  u_halfband.g_midpoint[2].hb2_midpoint[24]$_DFF_P_
+    sub1         140      60.5  u_subfilter.sub1_g[24]$_DFF_P_
+    sub2         111      58.0  u_subfilter.sub2_d2[38]$_DFF_P_
+    mul1         795     156.8  u_product_sum.g_mul1[4].g_bit[29].g_reg.mul1_row$_DFF_P_
+    mul2         136      67.0  u_product_sum.g_mul2[0].g_bit[49].g_reg.mul2_row$_DFF_P_
+    mul3         108     140.1  u_output.mul3_sticky$_DFF_P_
+    sum1          86      93.2  u_output.sum1_sticky$_DFF_P_
+    sum2          64      87.2  u_output.sum2_sticky$_DFF_P_
+    sum3          43     135.8  u_output.sum3_guard$_DFF_P_
+    sum4          22      69.4  u_output.sum4_quotient[19]$_DFF_P_
     out           16     115.1  u_output.out_sample[4]$_DFF_P_
+    loaded from the ports, outside the band:
+    coef         166      61.6  u_coef.coef_shadow_c3[22]$_DFFE_PP_
 
 The fanout reports give the loads of the tile's coefficient registers and of
 the top's sample-distribution and coefficient bus registers, against a limit
