@@ -828,12 +828,15 @@ Use of the skew loop
 --------------------
 
 The loop estimates the skews from correlations of adjacent channels over
-banks of 4080 samples. It needs an input whose statistics are the same for
-every channel over a bank, such as a wideband signal or a tone whose number of
-cycles per 4080 samples is prime to 255. On a tone that shares a factor with
-255, or lies close to such a frequency, it settles on false skews (see the
-specification, Limits of the estimate). Software should enable
-``CTRL.LOOP_EN`` only with such inputs, or hold the skews by override.
+banks of 4080 samples, and how near it comes depends on the input
+(specification, Limits of the estimate). In the model at full scale and the
+reset ``STEP``, a wideband input up to 0.6 of the Nyquist band settles within
+about 750 LSB of the true skews, and a single tone prime to 255 between 0.25
+and 0.6 of the band within about 900 LSB. Lower tones settle farther away, and
+a tone or sum of tones with whole cycle counts per 4080 samples settles on
+false skews. From about 0.9 of the band a tone can drive the skews to the
+limits of the registers. Software must enable ``CTRL.LOOP_EN`` only within
+these limits, or hold the skews by override.
 
 SRAM model
 ----------

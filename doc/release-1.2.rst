@@ -170,4 +170,5 @@ Open items
   proofs, the sign-off's RTL check resting partly on random cycles (35 of
   19,577 compare points at the top, 146 of 6,517 in the tile), the deck on
   sampled windows (173 of 861 at the top, 36 of 50 in the tile), the SRAMs'
-  typical-only model, and the skew loop's limit on commensurate tones.
+  typical-only model, and the skew loop's limits on its input (specification,
+  Limits of the estimate).

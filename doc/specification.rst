@@ -444,11 +444,26 @@ such a frequency, reaches each channel at only a few phases. The results
 ``R_K`` then differ between channels by far more than a skew can cause, and the
 loop settles on false skews. In the model a 1.1 GHz tone at zero skew gave
 ``R_K`` spread by 60,000 to 90,000 while one LSB of skew moves ``R_K`` by about
-8, and the skews drifted to about 4000 LSB within 40 periods. Wideband inputs
-and tones with a cycle count per 4080 samples prime to 255 settle near the true
-skews (within about 70 LSB for a 5.4 GHz tone in the model's self-test, where
-the remaining offset comes from the subfilters' passband error). Software must
-enable the loop only with such inputs, or hold the skews by override.
+8, and the skews drifted to about 4000 LSB within 40 periods.
+
+The limits below come from the model with full-scale inputs, ``STEP`` at its
+reset value of 12, random zero-mean true skews of up to about 2,300 LSB and the
+skew registers started at zero (run 24 in the run records, ``model/loop_settling.py``). A single tone
+prime to 255 between 0.25 and 0.6 of the Nyquist band settles within about
+900 LSB of the true skews (400 LSB is typical), and a full-scale wideband input
+(60 tones off the bank's grid over 0.05 to 0.6 of the band) within about
+750 LSB. Lower tones settle farther away, up to about 2,000 LSB
+from 0.05 to 0.25 of the band. Below about 0.05 of the band a skew moves
+``R_K`` too little to change ``q_K`` at ``STEP`` 12, so the loop does not find
+the skews and they wander up to about 1,300 LSB from where they started. At
+the smallest stable ``STEP`` such tones settle several thousand LSB away (up
+to 7,500 LSB at 0.02 of the band). A sum of tones with
+whole cycle counts per 4080 samples repeats with the bank and settles on false
+skews, like a commensurate tone (12,000 to 17,000 LSB off for two tones prime
+to 255). Above 0.6 of the band, where the half-band is not fitted, a tone
+settles farther away (about 3,400 LSB at 0.85 of the band), and from about 0.9
+of the band it can drive the skews to the limits of the registers. Software
+must enable the loop only within these limits, or hold the skews by override.
 
 Update schedule and loop stability
 ----------------------------------

@@ -241,3 +241,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 22
      - ``23-release-1.2.rst``
+   * - 24
+     - model
+     - skew loop limits in the bit-exact model (259 runs): about 900 LSB for tones prime to 255 within 0.25 to 0.6 of the band, 750 LSB wideband, farther below, false skews on the bank's grid, register limits from 0.9 of the band
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``24-loop-limits.rst``

@@ -133,9 +133,13 @@ Open:
   equivalence steps prove both final netlists.
 - The deck ran on the windows that the sign-off drew (36 of 50 in the tile,
   173 of 861 at the top).
-- SRAM timing, power and IR rest on the typical-only model (estimates), and
-  the skew loop settles on false skews for tones commensurate with the
-  4080-sample bank (specification, Limits of the estimate).
+- SRAM timing, power and IR rest on the typical-only model (estimates).
+- The skew loop comes near the true skews only for some inputs
+  (specification, Limits of the estimate; run 24, in the model at full
+  scale): within about 900 LSB for a tone prime to 255 between 0.25 and 0.6
+  of the Nyquist band and about 750 LSB for a wideband input, farther for
+  lower tones, on false skews for a tone or sum of tones on the bank's grid,
+  and up to the registers' limits for a tone from about 0.9 of the band.
 
 ## Building and testing
 
