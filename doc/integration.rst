@@ -14,10 +14,25 @@ The ports and registers are specified in the interface specification, and the
 floorplan, grid and budgets are derived in the floorplan note (Floorplan,
 clocking and budgets). The top's figures below come from run 22, which built
 the layout of release 1.2 (commit ``4cae845``) and signed it off. The release
-run at commit ``d5401b2``, run 23, repeats it under the release bars with the
-same layouts. The tile is
-release 1.0's, so its figures are still those of run 13, whose layouts are
-byte for byte the same in runs 12 to 14.
+runs of releases 1.2 and 1.3, runs 23 and 25, repeat it under the release bars
+with the same layouts. The tile is release 1.0's, so its figures are still
+those of run 13, whose layouts are byte for byte the same in runs 12 to 14.
+
+Release 1.3
+===========
+
+Release 1.3 has the layouts, views and constraints of release 1.2. For the
+chip:
+
+- The stage slack report (Reports) has a row for each of the thirteen stages
+  of the tile pipeline, where release 1.2's had six rows, each the worst of a
+  group of stages.
+- The RTL ties the scan outputs of chains without tiles low, which matters
+  only below ``LANES`` = 16. The netlists of the built design are release
+  1.2's.
+- The specification states the skew loop's limits on its input (Use of the
+  skew loop), and the interface specification several rules on capture
+  readback, APB reset, wait states and stopped clocks (Resets).
 
 Release 1.2
 ===========
@@ -26,9 +41,9 @@ Release 1.1 (commit ``2cf6b48``) added the register ``OUT_CLIP`` (0x01C), one
 sticky flag per output lane that shows when an output sample reached the
 converter's full scale (interface specification, Register map; specification,
 Output full-scale flags). It was a functional ECO on the routed top of release
-1.0, and its views were named ``tsc_top_eco1``. Release 1.2 merges that
-function into the source and rebuilds the top from its RTL, and the ECO level
-is retired. For the chip:
+1.0, and its views were named ``tsc_top_eco1``. Release 1.2 merged that
+function into the source and rebuilt the top from its RTL, and the ECO level
+left the build. For the chip, against release 1.1:
 
 - The pins, their order and shapes, the outline, the power grid, the bumps,
   the port budgets (minimum delays 0), the locked limits and the names of
@@ -97,14 +112,15 @@ from an empty build folder.
 Manifest
 --------
 
-Every file below is built by ``make release`` at the release 1.2 commit
-``d5401b2`` (run 23 in the run records), and ``SHA256SUMS`` in the hand-off
-folder holds their checksums. A copy of that file from run 23 is kept with its
-run record. The tile's abstract, netlist and Liberty have the checksums of
-release 1.0 (run 15). Its GDS and SPEF differ only in the date that their
-writers stamp in, and its constraints name the sign-off's reference register
-(Constraints), so their checksums differ. Views marked as estimates time paths through the SRAMs,
-whose kit model is typical only.
+Every file below is built by ``make release`` (run 25 in the run records,
+for release 1.3), and ``SHA256SUMS`` in the hand-off folder holds their
+checksums. A copy of that file from run 25 is kept with its run record.
+Against release 1.2's hand-off (run 23), only the stage slack report and the
+GDS and SPEF of both levels have new checksums. The GDS and SPEF carry the
+date on which their writers ran; on the same machine they equal a rebuild of
+release 1.2's source, by KLayout's layout comparison and, for the SPEF, line
+for line but for its date. Views marked as estimates time paths through the
+SRAMs, whose kit model is typical only.
 
 .. list-table::
    :header-rows: 1
@@ -207,9 +223,9 @@ ports of its own level.
 In a session that reads only the hand-off files and the kit's Liberty (the
 netlist, its SPEF, the hand-off constraints, and at the top the tile's
 functional views and the SRAM's model, as in the top's sign-off), setup at SS
-and hold at FF equal the sign-off's figures within 0.08 ps (run 22), where
+and hold at FF equal the sign-off's figures within 0.076 ps (run 25), where
 ``make handoff-timing`` allows 1.0 ps. The tile's sessions in functional mode
-gave these lines at release 1.0 (run 15), and its files have not changed:
+gave these lines in run 25:
 
 .. code-block:: text
 

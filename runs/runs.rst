@@ -251,3 +251,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - --
      - --
      - ``24-loop-limits.rst``
+   * - 25
+     - all
+     - release 1.3: ``make release`` from a fresh clone at commit ``f8af0d7`` (scan outputs tied low, stage slack per stage): tile and top SIGNOFF PASS under the release bars with release 1.2's DEFs; thirteen stages within a 100.4 ps band; hand-off timed within 0.076 ps
+     - tile +56.4, top +37.8 (sign-off)
+     - 0
+     - tile +6.4, top +7.1 (sign-off, FF)
+     - 0
+     - 0
+     - as run 22
+     - ``25-release-1.3.rst``

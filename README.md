@@ -19,15 +19,25 @@ by unit.
 
 ## Status
 
-**Release 1.2 is commit `d5401b2`, signed off at both levels under the
-release bars** (run 23, `make release` from a fresh clone, 4,389 s, with run
-22's layouts and figures; the hand-off timed alone within 0.08 ps). It rebuilds the top from the merged source, which holds release 1.1's
-function, orders the top's scan chains by clock leaf after the clock tree, and
-routes the clock trunks on a rule of their own. The tile, pins, outline, grid,
-bumps and budgets are release 1.0's. Every goal of the release is met: 2,251
-hold cells at the top (48 on scan links) against 4,239 (1,592) in release
-1.1, 4,309.2 um2 of cells, 312.7 mW on the workload (estimate), setup +37.8 ps
-at SS and hold +7.1 ps at FF.
+**Release 1.3 is the commit that adds its release notes, signed off at both
+levels under the release bars** (run 25, `make release` from a fresh clone,
+4,319 s, with release 1.2's layouts and figures; the hand-off timed alone
+within 0.076 ps). It
+keeps release 1.2's layouts byte for byte, ties the scan outputs of chains
+without tiles low at every `LANES`, judges and reports the tile's stage
+balance per stage (thirteen stages within 56.4 to 156.8 ps at SS, a band of
+100.4 ps against 150), and states the skew loop's limits and nine interface
+rules in the specifications. Release 1.3 differs from the commit that run 25
+built (`f8af0d7`) only in documents and run records.
+
+**Release 1.2 is commit `d5401b2`** (run 23). It rebuilt the top from the
+merged source, which holds release 1.1's function, ordered the top's scan
+chains by clock leaf after the clock tree, and routed the clock trunks on a
+rule of their own. The tile, pins, outline, grid, bumps and budgets are
+release 1.0's. Every goal of release 1.2 is met: 2,251 hold cells at the top
+(48 on scan links) against 4,239 (1,592) in release 1.1, 4,309.2 um2 of
+cells, 312.7 mW on the workload (estimate), setup +37.8 ps at SS and hold
++7.1 ps at FF.
 
 **Release 1.1 is commit `2cf6b48`** (run 19): the register `OUT_CLIP` as a
 functional ECO on release 1.0's routed top. **Release 1.0 is commit
@@ -38,15 +48,18 @@ open items of each release.
 ## Targets and results
 
 The tile is release 1.0's, byte for byte, and its figures come from run 15
-(`make release` at `603e3c9`). Release 1.1's top comes from run 18 (its ECO
+(`make release` at `603e3c9`; rebuilt byte for byte in runs 23 and 25). Release 1.1's top comes from run 18 (its ECO
 and whole sign-off, repeated by run 19 at `2cf6b48`). Release 1.2's top comes
-from run 22, the whole sign-off of the layout of commit `4cae845`. Figures
-that rest on the SRAMs' typical-only model are estimates.
+from run 22, the whole sign-off of the layout of commit `4cae845`. Release
+1.3 has the same layouts (run 25 rebuilt both byte for byte), and its stage
+balance figure comes from run 25. Figures that rest on the SRAMs'
+typical-only model are estimates.
 
-| Target | Required | Tile | Top, release 1.1 | Top, release 1.2 |
+| Target | Required | Tile | Top, release 1.1 | Top, releases 1.2 and 1.3 |
 |---|---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV | >= 0 at 740.7 ps | +56.4 ps | +39.8 ps; +37.5 ps flat | +37.8 ps; +35.8 ps flat |
 | Hold at FF | >= 0 | +6.4 ps | +7.1 ps; +6.4 ps flat | +7.1 ps; +3.0 ps flat |
+| Stage balance at SS, 13 tile stages | within a 150 ps band | 100.4 ps (56.4 to 156.8 ps) | -- | -- |
 | Latency, input to output port register | at most 20, fixed | 16 cycles | 16 cycles | 16 cycles |
 | Throughput | 1 vector per cycle | 1.000 | 1.000 | 1.000 |
 | Skew update interval | at most 600 cycles | 256 cycles | 256 cycles | 256 cycles |
@@ -86,19 +99,27 @@ Closed:
   ordered by clock leaf and the clock trunks on their own rule: every goal
   met (hold cells 2,251 with 48 on scan links, cell area 4,309.2 um2, power
   312.7 mW, setup +37.8 ps, hold +7.1 ps), and the whole sign-off of both
-  levels passing (run 22, and under the release bars in run 23), with the scan shift through every chain in the new
-  order, four-state reset, flat timing, stage slack, fanout, floorplan and
-  scan (chains of one clock domain within 1%), pass-through, hold-cell count
-  and latency checks passing.
+  levels passing (run 22, and under the release bars in runs 23 and 25),
+  with the scan shift through every chain in the new order, four-state reset,
+  flat timing, stage slack, fanout, floorplan and scan (chains of one clock
+  domain within 1%), pass-through, hold-cell count and latency checks
+  passing.
+- Stage balance judged per stage: the thirteen stages of the tile lie within
+  56.4 to 156.8 ps of setup slack at SS, a band of 100.4 ps against 150, with
+  the coefficient registers (loaded from the ports) reported outside the band
+  (run 25).
+- Scan outputs tied low in the RTL at every `LANES`; the infrastructure unit
+  test checks them at `LANES` 16 and 8 (`make unit-tests`).
 - The tile of release 1.0, byte for byte (routed DEF `e5de05e9...`), with the
   same abstract, netlist and Liberty.
 - Hand-off (`make handoff`): GDS, LEF, netlist, SPEF, Liberty for SS, TT and FF
-  and standalone constraints for both modes, of the tile and the top, and the
-  top's scan order. Timed alone, it gives the sign-off's slacks within
-  0.08 ps (run 22).
-- `make ci` in a fresh clone with an empty home folder at the release commit
-  `d5401b2`, beside run 23: 32 of 32 steps passed in 1,072 s, with the routed
-  DEFs equal to run 22's and the equivalence of both final netlists proved.
+  and standalone constraints for both modes, of the tile and the top, the
+  stage slack and fanout reports and the top's scan order. Timed alone, it
+  gives the sign-off's slacks within 0.076 ps (run 25).
+- `make ci` in a fresh clone with an empty home folder at commit `3278821`
+  (the per-stage check and its fault cases): 32 of 32 steps passed in
+  1,122 s, with the routed DEFs equal to run 22's and the equivalence of both
+  final netlists proved.
 - The route thread setting of the Makefile, which never reached the stage
   commands, is gone: every stage runs on `THREADS`.
 
@@ -156,9 +177,13 @@ The design tools and the steps each one runs are named in `tools/`
     make paths picture         # worst-path reports; the layout picture above
     make clock-tree port-hold  # the top's clock tree and port hold padding reports
 
-Releases 1.0 and 1.1 are rebuilt from their own commits, in a fresh clone:
-`git checkout 603e3c9` (1.0) or `git checkout 2cf6b48` (1.1), then
-`make release`.
+Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits, in a fresh
+clone: `git checkout 603e3c9` (1.0), `git checkout 2cf6b48` (1.1) or
+`git checkout d5401b2` (1.2), then `make release`. Release 1.1's ECO patches
+and scripts (`eco/eco1`, `flow/eco1`, the ECO scripts in `flow/common`,
+`signoff/tsc_top_eco1*.toml`, `designs/tsc_top_eco1.json`, `tests/eco`) stay
+in the tree outside the build and CI; they run at commit `2cf6b48`
+(`make tsc_top_eco1`).
 
 `make ci` ends with `N passed, M failed`; a failing step listed in
 `signoff/pending` counts as open. The run history is in `runs/`.
