@@ -5,14 +5,15 @@ Release 1.3 notes
 Release 1.3 keeps the layouts of release 1.2 byte for byte. It ties the scan
 outputs of chains without tiles low at every ``LANES``, judges and reports the
 tile's stage balance per stage, and states in the specifications the skew
-loop's limits and nine rules that a reader had to guess. Release 1.3 is the
-commit that adds these notes, and the record of its CI run names it. Run 25,
+loop's limits and nine rules that a reader had to guess. Release 1.3 is
+commit ``19c643b``. Run 25,
 ``make release`` from a fresh clone at commit ``f8af0d7``, which differs from
 the release commit only in documents and run records, ended SIGNOFF PASS for
 the tile (28 checks) and the top (30) under the release bars after 4,319 s,
 with every own check passing, the goals (11 of 11) and the record (19 of 19)
 met, release 1.2's routed DEFs byte for byte, and the hand-off timed alone
-within 0.076 ps.
+within 0.076 ps. CI in a fresh clone with an empty home folder at ``19c643b``
+passed 32 of 32 steps in 943 s with the same routed DEFs.
 
 Releases 1.0, 1.1 and 1.2 are rebuilt from their own commits: in a fresh
 clone, ``git checkout 603e3c9`` (1.0), ``git checkout 2cf6b48`` (1.1) or

@@ -93,4 +93,11 @@ Before the run
 - ``make ci`` in a fresh clone with an empty home folder at ``3278821``: 32 of 32 steps in 1,122 s, with the
   same routed DEFs.
 
+After the run
+-------------
+
+The release commit ``19c643b`` adds the release notes and this record to ``f8af0d7``. ``make ci`` in a fresh
+clone with an empty home folder at ``19c643b`` passed 32 of 32 steps in 943 s, with the routed DEFs
+``e5de05e9...`` and ``5880f75c...``.
+
 Not run: no new layout attempt was needed, since the band holds on the routed tile.

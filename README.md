@@ -19,8 +19,8 @@ by unit.
 
 ## Status
 
-**Release 1.3 is the commit that adds its release notes, signed off at both
-levels under the release bars** (run 25, `make release` from a fresh clone,
+**Release 1.3 is commit `19c643b`, signed off at both levels under the
+release bars** (run 25, `make release` from a fresh clone,
 4,319 s, with release 1.2's layouts and figures; the hand-off timed alone
 within 0.076 ps). It
 keeps release 1.2's layouts byte for byte, ties the scan outputs of chains
@@ -116,10 +116,9 @@ Closed:
   and standalone constraints for both modes, of the tile and the top, the
   stage slack and fanout reports and the top's scan order. Timed alone, it
   gives the sign-off's slacks within 0.076 ps (run 25).
-- `make ci` in a fresh clone with an empty home folder at commit `3278821`
-  (the per-stage check and its fault cases): 32 of 32 steps passed in
-  1,122 s, with the routed DEFs equal to run 22's and the equivalence of both
-  final netlists proved.
+- `make ci` in a fresh clone with an empty home folder at the release commit
+  `19c643b`: 32 of 32 steps passed in 943 s, with the routed DEFs equal to
+  run 25's and the equivalence of both final netlists proved.
 - The route thread setting of the Makefile, which never reached the stage
   commands, is gone: every stage runs on `THREADS`.
 
