@@ -13,8 +13,8 @@ layouts byte for byte, and the hand-off timed alone within 0.08 ps.
 
 Releases 1.0 and 1.1 are rebuilt from their own commits: in a fresh clone,
 ``git checkout 603e3c9`` (release 1.0) or ``git checkout 2cf6b48`` (release
-1.1), then ``make release``. Release 1.1's ECO level, its patches and its
-stages exist only at its commit.
+1.1), then ``make release``. Release 1.1's ECO patches and stage scripts are
+in the tree outside the build and CI, and run only at its commit.
 
 Contents
 ========
