@@ -114,7 +114,7 @@ Manifest
 
 Every file below is built by ``make release`` at the release 1.3 commit
 ``19c643b`` (run 25 in the run records, at ``f8af0d7``, which differs only in
-documents), and ``SHA256SUMS`` in the hand-off folder holds their
+files that the build does not read), and ``SHA256SUMS`` in the hand-off folder holds their
 checksums. A copy of that file from run 25 is kept with its run record.
 Against release 1.2's hand-off (run 23), only the stage slack report and the
 GDS and SPEF of both levels have new checksums. The GDS and SPEF carry the

@@ -8,7 +8,8 @@ tile's stage balance per stage, and states in the specifications the skew
 loop's limits and nine rules that a reader had to guess. Release 1.3 is
 commit ``19c643b``. Run 25,
 ``make release`` from a fresh clone at commit ``f8af0d7``, which differs from
-the release commit only in documents and run records, ended SIGNOFF PASS for
+the release commit only in documents, run records and the model's figure
+script, none of which the build reads, ended SIGNOFF PASS for
 the tile (28 checks) and the top (30) under the release bars after 4,319 s,
 with every own check passing, the goals (11 of 11) and the record (19 of 19)
 met, release 1.2's routed DEFs byte for byte, and the hand-off timed alone

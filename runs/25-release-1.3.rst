@@ -96,7 +96,8 @@ Before the run
 After the run
 -------------
 
-The release commit ``19c643b`` adds the release notes and this record to ``f8af0d7``. ``make ci`` in a fresh
+The release commit ``19c643b`` adds to ``f8af0d7`` the skew loop's figure script and record (run 24), the
+specification's loop limits, the release notes and this record, none of which the build reads. ``make ci`` in a fresh
 clone with an empty home folder at ``19c643b`` passed 32 of 32 steps in 943 s, with the routed DEFs
 ``e5de05e9...`` and ``5880f75c...``.
 

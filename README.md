@@ -28,7 +28,8 @@ without tiles low at every `LANES`, judges and reports the tile's stage
 balance per stage (thirteen stages within 56.4 to 156.8 ps at SS, a band of
 100.4 ps against 150), and states the skew loop's limits and nine interface
 rules in the specifications. Release 1.3 differs from the commit that run 25
-built (`f8af0d7`) only in documents and run records.
+built (`f8af0d7`) only in documents, run records and the model's
+figure script (`model/loop_settling.py`), none of which the build reads.
 
 **Release 1.2 is commit `d5401b2`** (run 23). It rebuilt the top from the
 merged source, which holds release 1.1's function, ordered the top's scan
