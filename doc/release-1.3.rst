@@ -110,3 +110,15 @@ Open items
 Release 1.2's open items stand (release 1.2 notes, Open items). The skew
 loop's limits on its input are those of the specification's Limits of the
 estimate (run 24).
+
+Errata
+======
+
+- The specification of release 1.3 says that a full-scale wideband input
+  settles within about 750 LSB of the true skews. That figure came from seven
+  draws and does not hold. Over 600 draws a wideband input settled about
+  600 LSB away typically, but up to 2,769 LSB away when two of its
+  components lie on each other's interleaving images, and 3,269 LSB with such
+  a pair placed exactly on an image, which is farther than the skews
+  themselves (run 26). The current specification gives the limit and its
+  cause. The design is unchanged.

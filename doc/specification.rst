@@ -446,24 +446,43 @@ loop settles on false skews. In the model a 1.1 GHz tone at zero skew gave
 ``R_K`` spread by 60,000 to 90,000 while one LSB of skew moves ``R_K`` by about
 8, and the skews drifted to about 4000 LSB within 40 periods.
 
-The limits below come from the model with full-scale inputs, ``STEP`` at its
-reset value of 12, random zero-mean true skews of up to about 2,300 LSB and the
-skew registers started at zero (run 24 in the run records, ``model/loop_settling.py``). A single tone
-prime to 255 between 0.25 and 0.6 of the Nyquist band settles within about
-900 LSB of the true skews (400 LSB is typical), and a full-scale wideband input
-(60 tones off the bank's grid over 0.05 to 0.6 of the band) within about
-750 LSB. Lower tones settle farther away, up to about 2,000 LSB
-from 0.05 to 0.25 of the band. Below about 0.05 of the band a skew moves
-``R_K`` too little to change ``q_K`` at ``STEP`` 12, so the loop does not find
-the skews and they wander up to about 1,300 LSB from where they started. At
-the smallest stable ``STEP`` such tones settle several thousand LSB away (up
-to 7,500 LSB at 0.02 of the band). A sum of tones with
-whole cycle counts per 4080 samples repeats with the bank and settles on false
-skews, like a commensurate tone (12,000 to 17,000 LSB off for two tones prime
-to 255). Above 0.6 of the band, where the half-band is not fitted, a tone
-settles farther away (about 3,400 LSB at 0.85 of the band), and from about 0.9
-of the band it can drive the skews to the limits of the registers. Software
-must enable the loop only within these limits, or hold the skews by override.
+The limits below come from the model with full-scale inputs, ``LANES`` = 16,
+``STEP`` at its reset value of 12, random zero-mean true skews of up to about
+2,700 LSB and the skew registers started at zero (runs 24 and 26 in the run
+records, ``model/loop_settling.py``). A single tone prime to 255 between 0.25
+and 0.6 of the Nyquist band settles within about 900 LSB of the true skews
+(400 LSB is typical).
+
+A full-scale wideband input (60 equal tones off the bank's grid over 0.05 to
+0.6 of the band) settles within about 3,300 LSB (600 LSB is typical). The worst
+cases lie farther from the true skews than the true skews lie from zero, so for
+such an input the loop does nothing useful and can leave the skews worse than
+it found them. The far cases are inputs in which two components lie on each
+other's interleaving images, at frequencies that add up to a multiple of the
+clock frequency (cycle counts per bank that sum to a multiple of 255). The
+correlator cannot tell such a pair from the image that a skew makes, and the
+loop moves the skews until the pair looks like one. Where no pair comes within
+about 0.02 cycles per bank of an image (about 100 kHz at 1.35 GHz), wideband
+inputs settle within about 950 LSB. A pair within a few thousandths of a cycle
+per bank (about 20 kHz) usually puts them more than 1,000 LSB away. The window
+widens with the pair's share of the power: two strong tones on each other's
+images can drive the skews to the limits of the registers, and 0.05 cycles per
+bank off an image they still settle about 4,000 LSB away. Such pairs are common
+in a sum of many tones. At ``LANES`` = 8 the figures are alike (550 LSB is
+typical, and up to about 3,100 LSB with a pair on an image).
+
+Tones below 0.25 of the band settle farther away than those above, up to about
+2,000 LSB from 0.05 to 0.25 of the band. Below about 0.05 of the band a skew
+moves ``R_K`` too little to change ``q_K`` at ``STEP`` 12, so the loop does not
+find the skews and they wander up to about 1,300 LSB from where they started.
+At the smallest stable ``STEP`` such tones settle several thousand LSB away (up
+to 7,500 LSB at 0.02 of the band). A sum of tones with whole cycle counts per
+4080 samples repeats with the bank and settles on false skews, like a
+commensurate tone (12,000 to 17,000 LSB off for two tones prime to 255). Above
+0.6 of the band, where the half-band is not fitted, a tone settles farther away
+(about 3,400 LSB at 0.85 of the band), and from about 0.9 of the band it can
+drive the skews to the limits of the registers. Software must enable the loop
+only within these limits, or hold the skews by override.
 
 Update schedule and loop stability
 ----------------------------------

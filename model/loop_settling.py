@@ -31,38 +31,91 @@ def prime_count(fraction, low, high):
     raise ValueError(f'no count prime to 255 near {fraction}')
 
 
-def true_skews(seed):
+def true_skews(seed, lanes=LANES):
     if seed is None:
-        return [0] * LANES
-    return tsc_model.zero_mean_skews(random.Random(seed), LANES, SKEW_LIMIT / 65536)
+        return [0] * lanes
+    return tsc_model.zero_mean_skews(random.Random(seed), lanes, SKEW_LIMIT / 65536)
 
 
-def wideband_tones(seed, top, count=60):
-    """Off-grid cycle counts over 0.05 to top of the band, random phases."""
+def wideband_tones(seed, top, count=60, lanes=LANES):
+    """Off-grid cycle counts per bank (255 vectors) over 0.05 to top of the band, random phases."""
+    nyquist = 255 * lanes / 2
     rng = random.Random(1000 + seed)
     tones = []
     while len(tones) < count:
-        cycles = rng.uniform(0.05, top) * NYQUIST_COUNT
+        cycles = rng.uniform(0.05, top) * nyquist
         if abs(cycles - round(cycles)) >= 0.1:
             tones.append((cycles, 1.0, rng.uniform(0, 2 * math.pi)))
     return tones
 
 
-def sampled_input(periods, skews, tones):
+def sampled_input(periods, skews, tones, lanes=LANES, scale=None):
     """skewed_tones in numpy, scaled so that the run's peak is exactly full scale.
 
-    tones: (cycles per 4080 samples, relative amplitude, phase) entries.
+    tones: (cycles per bank of 255 vectors, relative amplitude, phase) entries.
+    scale: a given amplitude of a unit tone in LSB in place of the one that puts the peak at full scale.
     Returns the input list for run_top and the amplitude of a unit tone in LSB.
     """
     cycles = periods * tsc_model.PERIOD
-    instant = (np.arange(cycles)[:, None] * LANES + np.arange(LANES)[None, :]
+    instant = (np.arange(cycles)[:, None] * lanes + np.arange(lanes)[None, :]
                + np.array(skews)[None, :] / 65536)
     value = np.zeros(instant.shape)
     for count, amplitude, phase in tones:
-        value += amplitude * np.sin(2 * math.pi * count / BANK_SAMPLES * instant + phase)
-    scale = tsc_model.SAMPLE_MAX / np.abs(value).max()
+        value += amplitude * np.sin(2 * math.pi * count / (255 * lanes) * instant + phase)
+    if scale is None:
+        scale = tsc_model.SAMPLE_MAX / np.abs(value).max()
     samples = np.round(value * scale).astype(np.int64)
+    if samples.max() > tsc_model.SAMPLE_MAX or samples.min() < tsc_model.SAMPLE_MIN:
+        raise ValueError('input beyond full scale')
     return [(1, row) for row in samples.tolist()], scale
+
+
+# A wideband draw that settled far from its true skews (LANES = 16, phases from E0, unit tone 63.358 LSB,
+# which puts the peak over 4,000 periods at 2047), run beside the random draws.
+FAR_CASE_SKEWS = [440, 1232, 804, -1184, -815, -813, -526, 1368, -1693, 1577, 431, 278, 461, -1598, 574, -532]
+FAR_CASE_SCALE = 63.358
+FAR_CASE_TONES = [(float(entry.split('@')[0]), 1.0, float(entry.split('@')[1])) for entry in """
+    1036.474530@4.582700  1177.322556@4.588793  200.571066@4.896503  483.889530@5.923143  771.796974@5.427587
+    274.802586@4.956391  323.488410@5.105179  944.135052@2.532081  920.566320@6.269367  748.524450@4.549299
+    1178.588172@4.020819  421.826100@0.899524  660.557406@4.701717  722.632056@5.812808  809.858580@5.054473
+    290.519562@2.082243  166.185132@5.990499  740.174526@2.903361  392.709078@0.927032  723.175104@3.564496
+    231.284694@0.600213  250.567386@5.201792  679.486668@4.170307  532.192752@4.911408  225.480588@3.317606
+    372.478296@5.920872  418.167258@6.103999  563.501040@4.811421  712.559862@3.648771  111.728862@0.449657
+    702.825390@2.931417  1121.412174@4.576993  1142.160198@2.919743  356.415744@1.748371  410.155056@2.861577
+    390.664794@2.637403  653.124156@2.803023  282.702588@4.765429  806.306328@0.232772  168.141900@1.152292
+    667.421802@4.574128  1222.658088@0.772026  226.406238@4.651532  999.463116@3.547929  595.341156@2.280033
+    652.802142@0.560164  1144.554546@0.729844  793.569384@4.351537  463.284000@4.268220  992.821998@4.537499
+    644.208744@1.040504  883.442706@4.926863  701.738172@5.181354  666.251556@2.443104  622.444188@5.018259
+    962.846646@3.623342  764.227962@3.745811  466.357158@4.988647  160.143162@6.274036  682.381428@0.802761
+""".split()]
+
+
+def image_distance(tones):
+    """The pair of tones whose cycle counts per bank sum nearest to a multiple of 255, and how far off."""
+    best = None
+    for i in range(len(tones)):
+        for j in range(i + 1, len(tones)):
+            total = tones[i][0] + tones[j][0]
+            distance = total - 255 * round(total / 255)
+            if best is None or abs(distance) < abs(best[2]):
+                best = (i, j, distance)
+    return best
+
+
+def on_image(tones, offset):
+    """The tones with one of the nearest image pair moved so that the pair sums offset off the image.
+
+    The second tone of the pair moves, or the first where the second would land within 0.1 of a whole count.
+    """
+    i, j, distance = image_distance(tones)
+    for index in (j, i):
+        count, amplitude, phase = tones[index]
+        count += offset - distance
+        if abs(count - round(count)) >= 0.1:
+            moved = list(tones)
+            moved[index] = (count, amplitude, phase)
+            return moved
+    raise ValueError('both tones of the pair would land on the bank grid')
 
 
 def band(count):
@@ -80,11 +133,12 @@ def smallest_stable_step(count):
 
 def loop_run(job):
     started = time.time()
-    truth = true_skews(job['seed'])
-    inputs, scale = sampled_input(job['periods'], truth, job['tones'])
-    start = truth if job['start'] == 'true' else [0] * LANES
+    lanes = job.get('lanes', LANES)
+    truth = job['truth'] if 'truth' in job else true_skews(job['seed'], lanes)
+    inputs, scale = sampled_input(job['periods'], truth, job['tones'], lanes, job.get('scale'))
+    start = truth if job['start'] == 'true' else [0] * lanes
     overrides = [(0, k, v) for k, v in enumerate(start)]
-    result = tsc_model.run_top(inputs, LANES, overrides, [(0, 1)], job['step'])
+    result = tsc_model.run_top(inputs, lanes, overrides, [(0, 1)], job['step'])
     if result['updates'][-1] != job['periods'] - 3:
         raise RuntimeError(f'{job["label"]}: {result["updates"][-1]} updates in {job["periods"]} periods')
     errors = [max(abs(s - t) for s, t in zip(record, truth)) for record in result['skews']]
@@ -104,19 +158,41 @@ def single(table, count, seed, start, step, periods):
                 seed=seed, start=start, step=step, periods=periods)
 
 
-def make_jobs(seeds):
+def make_jobs(seeds, draws, draws_8):
     seed_list = list(range(1, seeds + 1))
     few = seed_list[:4]
     jobs = []
 
-    # wideband
-    for top, table, chosen in ((0.6, 'wideband', seed_list), (0.9, 'wideband to 0.9', few[:3])):
+    # wideband draws, each with tones and true skews of its own seed
+    for top, table, lanes, chosen in ((0.6, 'wideband', 16, draws),
+                                      (0.6, 'wideband, LANES 8', 8, draws_8),
+                                      (0.9, 'wideband to 0.9', 16, few[:3])):
         for seed in chosen:
-            starts = ('zero', 'true') if seed == 1 and top == 0.6 else ('zero',)
+            starts = ('zero', 'true') if seed == 1 and table == 'wideband' else ('zero',)
             for start in starts:
-                jobs.append(dict(table=table, label=f'60 tones {seed}', fraction=top,
-                                 tones=wideband_tones(seed, top), seed=seed, start=start,
+                jobs.append(dict(table=table, label=f'60 tones {seed}', fraction=top, lanes=lanes,
+                                 tones=wideband_tones(seed, top, lanes=lanes), seed=seed, start=start,
                                  step=12, periods=4000))
+    if 1 in draws:
+        jobs.append(dict(table='wideband', label='far case', fraction=0.6, tones=FAR_CASE_TONES,
+                         truth=FAR_CASE_SKEWS, scale=FAR_CASE_SCALE, seed='given', start='zero',
+                         step=12, periods=4000))
+
+    # pairs of tones on each other's interleaving image
+    pairs = [(185, (0, 0.001, 0.002, 0.005, 0.01, 0.02, 0.05))] + [(seed, (0,)) for seed in range(1, 13)]
+    for seed, offsets in pairs:
+        for offset in offsets:
+            jobs.append(dict(table='image pairs', label=f'60 tones {seed} {offset:+g}', fraction=0.6,
+                             tones=on_image(wideband_tones(seed, 0.6), offset), seed=seed, start='zero',
+                             step=12, periods=4000))
+    for seed in range(1, 13):
+        jobs.append(dict(table='image pairs', label=f'LANES 8, 60 tones {seed} +0', fraction=0.6, lanes=8,
+                         tones=on_image(wideband_tones(seed, 0.6, lanes=8), 0), seed=seed, start='zero',
+                         step=12, periods=4000))
+    for offset in (0, 0.05):
+        jobs.append(dict(table='image pairs', label=f'400.3+364.7 {offset:+g}', fraction=band(400.3),
+                         tones=[(400.3, 1.0, 0.3), (364.7 + offset, 1.0, 1.1)], seed=1, start='zero',
+                         step=12, periods=4000))
 
     # tones prime to 255 within the fitted band
     for fraction in np.linspace(0.25, 0.6, 10):
@@ -169,6 +245,8 @@ TITLES = {
     'tones': 'Tones prime to 255 over 0.25 to 0.6 of the band, STEP 12',
     'tones, smallest stable STEP': 'The same tones at their smallest stable STEP',
     'wideband': '60 off-grid tones over 0.05 to 0.6 of the band, STEP 12',
+    'wideband, LANES 8': ('LANES = 8: 60 off-grid tones (cycles per 2040 samples) over 0.05 to 0.6 of the band, '
+                          'STEP 12'),
     'wideband to 0.9': '60 off-grid tones over 0.05 to 0.9 of the band, STEP 12',
     'lower tones': 'Tones prime to 255 below 0.25 of the band, STEP 12',
     'lower tones, smallest stable STEP': 'The same lower tones at their smallest stable STEP',
@@ -176,6 +254,8 @@ TITLES = {
     'two tones off the grid': 'The same two tones moved off the bank grid, STEP 12',
     'commensurate tones': 'Tones with whole cycle counts sharing a factor with 255 (612: 51, 884: 17), STEP 12',
     'above 0.6': 'Tones prime to 255 above 0.6 of the band, STEP 12',
+    'image pairs': ('Wideband draws with the nearest pair of tones moved to sum the given offset off a multiple of '
+                    '255 cycles per bank, and two tones on each other\'s image, STEP 12'),
 }
 
 
@@ -194,27 +274,53 @@ def print_table(table, results):
         tail = errors[periods - periods // 4:]
         settled.append(max(tail))
         by_input[run['label']] = max(by_input.get(run['label'], 0), max(tail))
-        skews = 'zero' if run['seed'] is None else f'seed {run["seed"]}'
+        skews = ('zero' if run['seed'] is None else run['seed'] if isinstance(run['seed'], str)
+                 else f'seed {run["seed"]}')
         print(f'  {run["label"]:>14s} {run["fraction"]:5.3f} {skews:>6s} {run["start"]:>5s} {run["step"]:4d} '
               f'{run["scale"]:8.1f} {periods:7d} ' + ' '.join(f'{m:6d}' for m in marks)
               + f' {min(tail):6d} .. {max(tail):6d} {run["largest"]:10d}')
     print(f'  settled (largest error over the last quarter) in {len(settled)} runs: '
           f'worst {max(settled)}, median {statistics.median(settled):g}, best {min(settled)}')
-    if len(by_input) > 1:
+    if table.startswith('wideband'):
+        # draws from zero by seed
+        drawn = sorted((run for run in results if run['start'] == 'zero' and isinstance(run['seed'], int)),
+                       key=lambda run: run['seed'])
+        tails = [max(run['errors'][run['periods'] - run['periods'] // 4:]) for run in drawn]
+        if tails:
+            print(f'  draws from zero: {len(tails)}, worst {max(tails)}, median {statistics.median(tails):g}, '
+                  f'over 1,000 LSB in {sum(t > 1000 for t in tails)}')
+            marks = sorted(set(list(range(10, len(tails) + 1, 10)) + [len(tails)]))
+            print('  worst of the first N draws: ' + ', '.join(f'{n}: {max(tails[:n])}' for n in marks))
+    elif len(by_input) > 1:
         print('  worst per input: ' + ', '.join(f'{label} {worst}' for label, worst in by_input.items()))
     print()
+
+
+def draw_range(text):
+    first, _, last = text.rpartition('-')
+    first = int(first) if first else 1
+    if text == '0':
+        return range(1, 1)
+    if not 1 <= first <= int(last):
+        raise argparse.ArgumentTypeError(f'bad draw range {text}')
+    return range(first, int(last) + 1)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--processes', type=int, default=6, help='worker processes')
     parser.add_argument('--seeds', type=int, default=6, help='true-skew seeds per input')
+    parser.add_argument('--draws', type=draw_range, default='1-600',
+                        help='wideband draws (tones and true skews) at LANES 16: N for 1 to N, F-N, or 0 for none. '
+                             'The far case and the start at the true skews come with draw 1')
+    parser.add_argument('--draws-8', type=draw_range, default='1-100', help='wideband draws at LANES 8, as --draws')
     parser.add_argument('--tables', nargs='+', choices=list(TITLES), default=list(TITLES),
                         help='tables to run')
     arguments = parser.parse_args()
 
     started = time.time()
-    jobs = [job for job in make_jobs(arguments.seeds) if job['table'] in arguments.tables]
+    jobs = make_jobs(arguments.seeds, arguments.draws, arguments.draws_8)
+    jobs = [job for job in jobs if job['table'] in arguments.tables]
     # longest runs first to keep the workers busy to the end
     order = sorted(range(len(jobs)), key=lambda i: -jobs[i]['periods'] * (1 + len(jobs[i]['tones']) / 20))
     results = [None] * len(jobs)
@@ -227,8 +333,11 @@ def main():
 
     print(f'true skews within +-{SKEW_LIMIT} LSB with zero mean, full-scale input (peak {tsc_model.SAMPLE_MAX}); '
           f'tone LSB is the amplitude of one tone')
-    for seed in range(1, arguments.seeds + 1):
+    for seed in sorted(set(range(1, arguments.seeds + 1)) | set(arguments.draws)):
         print(f'  seed {seed}: {true_skews(seed)}')
+    for seed in arguments.draws_8:
+        print(f'  seed {seed}, LANES 8: {true_skews(seed, 8)}')
+    print(f'  far case: {FAR_CASE_SKEWS}')
     print()
     for table in TITLES:
         chosen = [r for r in results if r['table'] == table]

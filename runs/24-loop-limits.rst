@@ -82,3 +82,6 @@ limits (about 900 LSB for a tone, about 750 LSB wideband). Not run: wideband inp
 and more than six seeds (four for the smallest-``STEP`` and off-grid cases, two for the tones above 0.6 and for
 tones that share a factor with 255). An earlier run of the same script without the last table printed the same
 figures.
+
+The wideband figure of about 750 LSB did not hold: over 600 draws run 26
+(``26-wideband-limits.rst``) found up to 2,769 LSB, and gives the cause.

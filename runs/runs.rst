@@ -261,3 +261,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - 0
      - as run 22
      - ``25-release-1.3.rst``
+   * - 26
+     - model
+     - wideband limit of the skew loop (600 draws at ``LANES`` 16, 100 at 8, 33 runs with pairs of tones moved onto images): 600 LSB typical, up to about 3,300 LSB where two components lie on each other's interleaving images
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``26-wideband-limits.rst``

@@ -30,6 +30,8 @@ balance per stage (thirteen stages within 56.4 to 156.8 ps at SS, a band of
 rules in the specifications. Release 1.3 differs from the commit that run 25
 built (`f8af0d7`) only in documents, run records and the model's
 figure script (`model/loop_settling.py`), none of which the build reads.
+Main after release 1.3 changes only documents, run records and the model's
+scripts, to give the skew loop's wideband limit from run 26.
 
 **Release 1.2 is commit `d5401b2`** (run 23). It rebuilt the top from the
 merged source, which holds release 1.1's function, ordered the top's scan
@@ -156,11 +158,15 @@ Open:
   173 of 861 at the top).
 - SRAM timing, power and IR rest on the typical-only model (estimates).
 - The skew loop comes near the true skews only for some inputs
-  (specification, Limits of the estimate; run 24, in the model at full
-  scale): within about 900 LSB for a tone prime to 255 between 0.25 and 0.6
-  of the Nyquist band and about 750 LSB for a wideband input, farther for
-  lower tones, on false skews for a tone or sum of tones on the bank's grid,
-  and up to the registers' limits for a tone from about 0.9 of the band.
+  (specification, Limits of the estimate; runs 24 and 26, in the model at
+  full scale). A tone prime to 255 between 0.25 and 0.6 of the Nyquist band
+  settles within about 900 LSB. A wideband input settles about 600 LSB away
+  typically, but up to about 3,300 LSB away, farther than the skews
+  themselves, when two of its components lie on each other's interleaving
+  images. Lower tones settle farther away, a tone or sum of tones on the
+  bank's grid settles on false skews, and a tone from about 0.9 of the band
+  or two strong tones on each other's images can drive the skews to the
+  registers' limits.
 
 ## Building and testing
 
