@@ -844,20 +844,24 @@ Limits
 Use of the skew loop
 --------------------
 
-The loop estimates the skews from correlations of adjacent channels over
-banks of 4080 samples, and how near it comes depends on the input
-(specification, Limits of the estimate). In the model at full scale and the
-reset ``STEP``, a single tone prime to 255 between 0.25 and 0.6 of the band
-settles within about 900 LSB of the true skews. A wideband input up to 0.6 of
-the Nyquist band typically settles about 600 LSB away, but up to about
-3,300 LSB away, farther than the skews themselves, when two of its components
-lie on each other's interleaving images (frequencies that add up to a multiple
-of the clock frequency, to within a few tens of kHz). Two strong tones so
+The loop estimates the skews from correlations of adjacent channels over banks
+of 4080 samples, and how near it comes depends on the input (specification,
+Limits of the estimate). In the model at full scale and the reset ``STEP``, a
+single tone prime to 255 between 0.25 and 0.6 of the band settles within about
+900 LSB of the true skews. A wideband input up to 0.6 of the Nyquist band
+typically settles about 600 LSB away, and within about 950 LSB (1,150 LSB at
+``LANES`` = 8) where no two of its components lie within about 0.02 cycles per
+bank (about 100 kHz) of each other's interleaving images (frequencies that add
+up to a multiple of the clock frequency). Each nearer pair moves the skews
+farther, about 3,300 LSB for one pair on an image, which is farther than the
+skews themselves. Several such pairs add up, and no limit short of the
+registers' limits was found for such inputs: they settled up to about 20,000
+LSB away, and at the registers' limits at ``LANES`` = 8. Two strong tones so
 placed can drive the skews to the limits of the registers. Lower tones settle
 farther away, and a tone or sum of tones with whole cycle counts per 4080
-samples settles on false skews. From about 0.9 of the band a tone can drive the skews to the
-limits of the registers. Software must enable ``CTRL.LOOP_EN`` only within
-these limits, or hold the skews by override.
+samples settles on false skews. From about 0.9 of the band a tone can drive the
+skews to the limits of the registers. Software must enable ``CTRL.LOOP_EN``
+only within these limits, or hold the skews by override.
 
 SRAM model
 ----------

@@ -120,5 +120,10 @@ Errata
   600 LSB away typically, but up to 2,769 LSB away when two of its
   components lie on each other's interleaving images, and 3,269 LSB with such
   a pair placed exactly on an image, which is farther than the skews
-  themselves (run 26). The current specification gives the limit and its
-  cause. The design is unchanged.
+  themselves (run 26). That 3,300 LSB figure holds only for an input with one
+  such pair: several pairs on images add up, and inputs whose tones all lie
+  in such pairs settled up to about 20,000 LSB away at ``LANES`` = 16 and at
+  the registers' limits at ``LANES`` = 8 (run 27). The current specification
+  gives a limit of about 950 LSB (1,150 LSB at ``LANES`` = 8) only where no
+  two components lie within about 0.02 cycles per bank of each other's
+  images, and gives the cause. The design is unchanged.

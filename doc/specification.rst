@@ -448,28 +448,33 @@ loop settles on false skews. In the model a 1.1 GHz tone at zero skew gave
 
 The limits below come from the model with full-scale inputs, ``LANES`` = 16,
 ``STEP`` at its reset value of 12, random zero-mean true skews of up to about
-2,700 LSB and the skew registers started at zero (runs 24 and 26 in the run
+2,700 LSB and the skew registers started at zero (runs 24, 26 and 27 in the run
 records, ``model/loop_settling.py``). A single tone prime to 255 between 0.25
 and 0.6 of the Nyquist band settles within about 900 LSB of the true skews
 (400 LSB is typical).
 
-A full-scale wideband input (60 equal tones off the bank's grid over 0.05 to
-0.6 of the band) settles within about 3,300 LSB (600 LSB is typical). The worst
-cases lie farther from the true skews than the true skews lie from zero, so for
-such an input the loop does nothing useful and can leave the skews worse than
-it found them. The far cases are inputs in which two components lie on each
-other's interleaving images, at frequencies that add up to a multiple of the
-clock frequency (cycle counts per bank that sum to a multiple of 255). The
-correlator cannot tell such a pair from the image that a skew makes, and the
-loop moves the skews until the pair looks like one. Where no pair comes within
-about 0.02 cycles per bank of an image (about 100 kHz at 1.35 GHz), wideband
-inputs settle within about 950 LSB. A pair within a few thousandths of a cycle
-per bank (about 20 kHz) usually puts them more than 1,000 LSB away. The window
-widens with the pair's share of the power: two strong tones on each other's
-images can drive the skews to the limits of the registers, and 0.05 cycles per
-bank off an image they still settle about 4,000 LSB away. Such pairs are common
-in a sum of many tones. At ``LANES`` = 8 the figures are alike (550 LSB is
-typical, and up to about 3,100 LSB with a pair on an image).
+Two components of an input lie on each other's interleaving images when their
+frequencies add up to a multiple of the clock frequency (cycle counts per bank
+that sum to a multiple of 255). The correlator cannot tell such a pair from the
+image that a skew makes, and the loop moves the skews until the pair looks like
+one. A full-scale wideband input (60 equal tones off the bank's grid over 0.05
+to 0.6 of the band) settles within about 950 LSB (600 LSB is typical) where no
+two of its components lie within about 0.02 cycles per bank of each other's
+images (about 100 kHz at 1.35 GHz). Each pair nearer than that moves the skews
+farther: one pair on an image up to about 3,300 LSB, farther than the true
+skews lie from zero, and a pair within a few thousandths of a cycle per bank
+(about 20 kHz) usually more than 1,000 LSB. Several such pairs add up, and the
+model found no limit short of the registers' limits for such inputs: with every
+tone in a pair they settled up to about 20,000 LSB away. Such pairs are common
+in a sum of many tones, so for a wideband input the loop can leave the skews
+worse than it found them. The window around an image widens with the pair's
+share of the power: two strong tones on each other's images can drive the skews
+to the limits of the registers, and 0.05 cycles per bank off an image they
+still settle about 4,000 LSB away. At ``LANES`` = 8 such an input settles
+within about 1,150 LSB (550 LSB is typical) where no two of its components lie
+within about 0.02 cycles per bank of each other's images; each nearer pair
+moves the skews farther, up to about 3,100 LSB for one pair on an image, and
+several such pairs can drive them to the limits of the registers.
 
 Tones below 0.25 of the band settle farther away than those above, up to about
 2,000 LSB from 0.05 to 0.25 of the band. Below about 0.05 of the band a skew

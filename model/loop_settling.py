@@ -118,6 +118,81 @@ def on_image(tones, offset):
     raise ValueError('both tones of the pair would land on the bank grid')
 
 
+def on_images(tones, pairs, lanes=LANES, top=0.6, skip=False):
+    """The tones with `pairs` pairs moved onto each other's images, one pair at a time.
+
+    Among the tones not yet paired, the two whose cycle counts per bank sum nearest to a multiple of 255 form
+    the next pair; the later of the two in the list moves by that distance, or the earlier where the later
+    would land within 0.1 of a whole count or outside 0.05 to top of the band. A pair where neither can move
+    raises, or with skip stays where it is and counts as paired. Returns the tones and the changes as
+    (index, old count, new count).
+    """
+    nyquist = 255 * lanes / 2
+    moved = list(tones)
+    paired = set()
+    changes = []
+    for _ in range(pairs):
+        best = None
+        for i in range(len(moved)):
+            for j in range(i + 1, len(moved)):
+                if i in paired or j in paired:
+                    continue
+                total = moved[i][0] + moved[j][0]
+                distance = total - 255 * round(total / 255)
+                if best is None or abs(distance) < abs(best[2]):
+                    best = (i, j, distance)
+        if best is None:
+            raise ValueError(f'no unpaired tones left for pair {len(changes) + 1}')
+        i, j, distance = best
+        for index in (j, i):
+            count, amplitude, phase = moved[index]
+            target = count - distance
+            if abs(target - round(target)) >= 0.1 and 0.05 * nyquist <= target <= top * nyquist:
+                moved[index] = (target, amplitude, phase)
+                changes.append((index, count, target))
+                break
+        else:
+            if not skip:
+                raise ValueError(f'neither tone of pair {len(paired) // 2 + 1} can move onto the image')
+        paired |= {i, j}
+    return moved, changes
+
+
+def paired_tones(seed, pairs=30, lanes=LANES, top=0.6):
+    """2 x pairs equal tones in pairs on each other's images: counts drawn over 0.05 to top of the band, each
+    at least 0.1 from a whole count, each with a partner at 255 m - count inside the band, random phases."""
+    nyquist = 255 * lanes / 2
+    low, high = 0.05 * nyquist, top * nyquist
+    rng = random.Random(5000 + seed)
+    tones = []
+    while len(tones) < 2 * pairs:
+        count = rng.uniform(low, high)
+        if abs(count - round(count)) < 0.1:
+            continue
+        partners = [255 * m - count for m in range(1, 2 * lanes)
+                    if low <= 255 * m - count <= high]
+        if not partners:
+            continue
+        tones.append((count, 1.0, rng.uniform(0, 2 * math.pi)))
+        tones.append((rng.choice(partners), 1.0, rng.uniform(0, 2 * math.pi)))
+    return tones
+
+
+# The far case with three of its tones moved onto images, each paired with the tone named beside it.
+FAR_CASE_MOVES = [(748.524450, 748.525470, 1036.474530), (793.569384, 793.593762, 226.406238),
+                  (653.124156, 653.271138, 111.728862)]
+
+
+def far_case_moved(moves):
+    tones = list(FAR_CASE_TONES)
+    for old, new, partner in moves:
+        index = [round(t[0], 6) for t in tones].index(old)
+        if abs((new + partner) / 255 - round((new + partner) / 255)) > 1e-9:
+            raise ValueError(f'{new} + {partner} is not a multiple of 255')
+        tones[index] = (new, 1.0, tones[index][2])
+    return tones
+
+
 def band(count):
     return count / NYQUIST_COUNT
 
@@ -194,6 +269,25 @@ def make_jobs(seeds, draws, draws_8):
                          tones=[(400.3, 1.0, 0.3), (364.7 + offset, 1.0, 1.1)], seed=1, start='zero',
                          step=12, periods=4000))
 
+    # several pairs on images: the far case, the first wideband draws and draws made of pairs
+    far = dict(table='several pairs', fraction=0.6, truth=FAR_CASE_SKEWS, seed='given', start='zero',
+               step=12, periods=4000)
+    for count, scale in ((1, FAR_CASE_SCALE), (2, FAR_CASE_SCALE), (3, FAR_CASE_SCALE), (3, None)):
+        jobs.append(dict(far, label=f'far {count} moved' + (' fs' if scale is None else ''),
+                         tones=far_case_moved(FAR_CASE_MOVES[:count]), scale=scale))
+    jobs.append(dict(far, label='far 30 pairs fs', tones=on_images(FAR_CASE_TONES, 30)[0], scale=None))
+    for lanes in (16, 8):
+        for pairs in (2, 3, 30):
+            for seed in range(1, 13):
+                tones, changes = on_images(wideband_tones(seed, 0.6, lanes=lanes), pairs, lanes, skip=pairs == 30)
+                label = f'L{lanes} {seed} {pairs} pairs' + (f' ({len(changes)} moved)' if len(changes) < pairs else '')
+                jobs.append(dict(table='several pairs', label=label, fraction=0.6, lanes=lanes, tones=tones,
+                                 seed=seed, start='zero', step=12, periods=4000))
+        for seed in range(1, 5):
+            jobs.append(dict(table='several pairs', label=f'L{lanes} paired {seed}', fraction=0.6, lanes=lanes,
+                             tones=paired_tones(seed, lanes=lanes), seed=seed, start='zero', step=12,
+                             periods=4000))
+
     # tones prime to 255 within the fitted band
     for fraction in np.linspace(0.25, 0.6, 10):
         count = prime_count(fraction, 0.25, 0.6)
@@ -254,6 +348,9 @@ TITLES = {
     'two tones off the grid': 'The same two tones moved off the bank grid, STEP 12',
     'commensurate tones': 'Tones with whole cycle counts sharing a factor with 255 (612: 51, 884: 17), STEP 12',
     'above 0.6': 'Tones prime to 255 above 0.6 of the band, STEP 12',
+    'several pairs': ('Several pairs of tones on each other\'s images: the far case with given tones moved (at its own '
+                      'unit tone, or fs: scaled to peak 2047), draws 1 to 12 with 2, 3 or 30 pairs moved one pair at '
+                      'a time, and draws of 30 pairs, STEP 12'),
     'image pairs': ('Wideband draws with the nearest pair of tones moved to sum the given offset off a multiple of '
                     '255 cycles per bank, and two tones on each other\'s image, STEP 12'),
 }
@@ -333,11 +430,13 @@ def main():
 
     print(f'true skews within +-{SKEW_LIMIT} LSB with zero mean, full-scale input (peak {tsc_model.SAMPLE_MAX}); '
           f'tone LSB is the amplitude of one tone')
-    for seed in sorted(set(range(1, arguments.seeds + 1)) | set(arguments.draws)):
-        print(f'  seed {seed}: {true_skews(seed)}')
-    for seed in arguments.draws_8:
-        print(f'  seed {seed}, LANES 8: {true_skews(seed, 8)}')
-    print(f'  far case: {FAR_CASE_SKEWS}')
+    # the true skews of the runs made
+    drawn = sorted({(job.get('lanes', LANES), job['seed']) for job in jobs if isinstance(job['seed'], int)},
+                   key=lambda key: (-key[0], key[1]))
+    for lanes, seed in drawn:
+        print(f'  seed {seed}' + ('' if lanes == LANES else f', LANES {lanes}') + f': {true_skews(seed, lanes)}')
+    if any(job['seed'] == 'given' for job in jobs):
+        print(f'  far case: {FAR_CASE_SKEWS}')
     print()
     for table in TITLES:
         chosen = [r for r in results if r['table'] == table]

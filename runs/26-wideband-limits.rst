@@ -168,3 +168,9 @@ Not explained or not run
   near images go farther than 3,300 LSB, was not measured.
 - Wideband draws at a ``STEP`` other than 12 were not run, and the RTL was not
   simulated on these draws.
+
+The limit of about 3,300 LSB holds only for inputs with one pair on an image:
+run 27 (``27-several-pairs.rst``) put several pairs on images, found that they
+add up (up to 19,630 LSB at ``LANES`` = 16 and the registers' limits at
+``LANES`` = 8), and the documents now give the wideband limit only where it
+holds.

@@ -271,3 +271,13 @@ figures use placement parasitics with ideal clocks. Area is standard-cell area
      - --
      - --
      - ``26-wideband-limits.rst``
+   * - 27
+     - model
+     - wideband limit with several pairs on images (85 runs: the far case with 1, 2, 3 and 30 pairs moved, draws 1 to 12 with 2, 3 and 30 pairs at ``LANES`` 16 and 8, draws of 30 pairs): one pair about 3,300 LSB, several add up, up to 19,630 LSB at 16 and the registers' limits at 8; about 950 LSB (1,150 at 8) only where no pair lies within 0.02 cycles per bank of an image
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
+     - ``27-several-pairs.rst``

@@ -31,7 +31,7 @@ rules in the specifications. Release 1.3 differs from the commit that run 25
 built (`f8af0d7`) only in documents, run records and the model's
 figure script (`model/loop_settling.py`), none of which the build reads.
 Main after release 1.3 changes only documents, run records and the model's
-scripts, to give the skew loop's wideband limit from run 26.
+scripts, to give the skew loop's wideband limits from runs 26 and 27.
 
 **Release 1.2 is commit `d5401b2`** (run 23). It rebuilt the top from the
 merged source, which holds release 1.1's function, ordered the top's scan
@@ -158,15 +158,17 @@ Open:
   173 of 861 at the top).
 - SRAM timing, power and IR rest on the typical-only model (estimates).
 - The skew loop comes near the true skews only for some inputs
-  (specification, Limits of the estimate; runs 24 and 26, in the model at
+  (specification, Limits of the estimate; runs 24, 26 and 27, in the model at
   full scale). A tone prime to 255 between 0.25 and 0.6 of the Nyquist band
   settles within about 900 LSB. A wideband input settles about 600 LSB away
-  typically, but up to about 3,300 LSB away, farther than the skews
-  themselves, when two of its components lie on each other's interleaving
-  images. Lower tones settle farther away, a tone or sum of tones on the
-  bank's grid settles on false skews, and a tone from about 0.9 of the band
-  or two strong tones on each other's images can drive the skews to the
-  registers' limits.
+  typically, and within about 950 LSB (1,150 at `LANES` = 8) where no two of
+  its components lie within about 0.02 cycles per bank of each other's
+  interleaving images; one pair on an image moves the skews about 3,300 LSB
+  away, farther than the skews themselves, and several such pairs add up with
+  no limit found short of the registers' limits. Lower tones settle
+  farther away, a tone or sum of tones on the bank's grid settles on false
+  skews, and a tone from about 0.9 of the band or two strong tones on each
+  other's images can drive the skews to the registers' limits.
 
 ## Building and testing
 
